@@ -30,7 +30,7 @@ $(BUILD)/hold_func/$(DESIGN_NAME).hold_func.odb: $(BUILD)/repair_tree/$(DESIGN_N
 
 hold_shift: $(BUILD)/hold_shift/$(DESIGN_NAME).hold_shift.odb
 $(BUILD)/hold_shift/$(DESIGN_NAME).hold_shift.odb: $(BUILD)/hold_func/$(DESIGN_NAME).hold_func.odb \
-    $(call content,flow/repair_hold.tcl flow/finish_load.tcl flow/repair.mk $(SDC_SHIFT))
+    $(call content,flow/repair_hold.tcl flow/shift_case.tcl flow/finish_load.tcl flow/repair.mk $(SDC_SHIFT))
 	$(call run_stage,hold_shift,env HOLD_MODE=shift $(CTS_OPENROAD) flow/repair_hold.tcl)
 
 # ------------------------------------------------------------------------------

@@ -25,8 +25,17 @@ set spefs [dict filter [dict create ss $::env(ECO_SPEF_SS) ff $::env(ECO_SPEF_FF
 dict for {corner spef} $spefs {
   read_spef -corner $corner $spef
 }
+# The shift round reads the shift SDC with scan_en held at the scan flops and
+# the scan output gates rather than at the port, so that the registers behind
+# the regional gates keep their clock (flow/shift_case.tcl)
 set ::clock_tree_built 1
-read_sdc [expr {$eco_mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+if {$eco_mode eq "shift"} {
+  source flow/shift_case.tcl
+  read_sdc [shift_sdc_for_timer $::env(SDC_SHIFT) $stage_dir/shift_timer.sdc]
+  check_shift_case
+} else {
+  read_sdc $::env(SDC_FUNC)
+}
 dict for {corner spef} $spefs {
   read_spef -corner $corner $spef
 }
@@ -78,24 +87,6 @@ if {$eco_mode eq "func" && [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} 
     -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 set split_nets {}
-
-# Each chain head gets a delay cell after its scan input buffer. Sign-off
-# times these inputs in shift mode and found them 16 ps short in R05, while
-# this session's timer reports no path from them at all (cause not found),
-# so the cell is put in by rule, not by repair.
-if {$eco_mode eq "shift"} {
-  foreach port [get_ports scan_in*] {
-    regexp {\[(\d+)\]} [get_full_name $port] -> index
-    set buffer [get_cells -quiet scan_in_buffer_$index]
-    if {$buffer eq ""} {
-      error "eco: no input buffer for [get_full_name $port]"
-    }
-    set net   [get_nets -of_objects [get_pins scan_in_buffer_$index/Y]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    insert_buffer -net $net -load_pins $loads -buffer_cell HB4xp67_ASAP7_75t_L \
-      -buffer_name scan_in_delay_$index -net_name scan_in_delayed_$index
-  }
-}
 
 if {$eco_mode eq "clock"} {
   source flow/eco_clock_split.tcl

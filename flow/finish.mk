@@ -112,7 +112,7 @@ VIEWS_COMMITTED = $(DESIGN_NAME).lef $(notdir $(VIEWS_LIBS)) \
 views: $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_LIBS) $(VIEWS_SCAN) $(VIEWS_GDS)
 
 # Netlists, DEF, raw abstract and SDC copies
-$(VIEWS_NETLIST): $(VIEWS_ODB) $(call content,flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT))
+$(VIEWS_NETLIST): $(VIEWS_ODB) $(call content,flow/views.tcl flow/views_stamp.tcl flow/shift_case.tcl $(SDC_FUNC) $(SDC_SHIFT))
 	$(call run_stage,views_common,env VIEW_CORNER=none $(VIEWS_OPENROAD) flow/views.tcl)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_physical.v $(VIEWS_DIR)/$(DESIGN_NAME).def: $(VIEWS_NETLIST) ;
@@ -133,13 +133,14 @@ view_slews = $(BUILD)/views_$(1)_parasitics/input_slews.sdc
 # The extractions are kept: the ECO rounds and the views check read them
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_ODB) $(call content,flow/views.tcl flow/finish_load.tcl $(SDC_FUNC))
-	$(call run_stage,views_$*_parasitics,env VIEW_CORNER=$* VIEW_STEP=parasitics \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_ODB) $(call content,flow/views.tcl flow/views_stamp.tcl flow/finish_load.tcl $(SDC_FUNC))
+	$(call run_stage,views_$*_parasitics,env VIEW_CORNER=$* \
 	  VIEW_SLEWS=$(call view_slews,$*) $(VIEWS_OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
-	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_STEP=model \
-	  VIEW_SLEWS=$(call view_slews,$*) $(VIEWS_OPENROAD) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
+    $(call content,flow/views_model.tcl flow/views_stamp.tcl flow/finish_load.tcl $(SDC_FUNC))
+	$(call run_stage,views_$*,env VIEW_CORNER=$* \
+	  VIEW_SLEWS=$(call view_slews,$*) $(VIEWS_OPENROAD) flow/views_model.tcl)
 
 # Scan chains of the final netlist for the top's test insertion
 $(SCAN_DIR)/chains.json: $(SCAN_ODB) ;
@@ -234,7 +235,8 @@ OWN_CHECKS ?= clock_reports_final trunk_mc check scan_report scan_sim xprop_sim 
 # The rounds run once for each routed database and set of ECO files: each
 # starts again from the router's database, and a second make finds them done.
 ECO_FILES = flow/eco.mk flow/eco.tcl flow/eco_vt.tcl flow/eco_clock_split.tcl flow/net_names.tcl \
-            flow/endpoints.tcl flow/finish_load.tcl flow/repair.mk flow/views.tcl
+            flow/endpoints.tcl flow/finish_load.tcl flow/repair.mk flow/views.tcl flow/views_stamp.tcl \
+            flow/shift_case.tcl
 
 $(CLOSED): $(ROUTED_ODB) $(call content,$(ECO_FILES) $(SDC_FUNC) $(SDC_SHIFT))
 	rm -f $@
@@ -264,13 +266,15 @@ signoff: closure
 # ------------------------------------------------------------------------------
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# the registers behind the regional gates lose their clock in shift mode. The
-# probe times the scan inputs with the case as the SDC sets it, then on the
-# scan flops alone.
+# with the shift SDC as it stands the registers behind the regional gates
+# lose their clock. The probe times the scan inputs and counts the hold
+# endpoints with that SDC, then with the copy that the flow's shift sessions
+# read (flow/shift_case.tcl), each in a session of its own.
 .PHONY: shift_probe
 shift_probe: $(FINAL_ODB) $(ECO_SPEF_SS)
-	$(call run_stage,shift_probe,$(ROUTE_OPENROAD) flow/shift_probe.tcl)
-	cat $(BUILD)/shift_probe/report.txt
+	$(call run_stage,shift_probe_sdc,env PROBE_SDC=sdc $(ROUTE_OPENROAD) flow/shift_probe.tcl)
+	$(call run_stage,shift_probe_flow,env PROBE_SDC=flow $(ROUTE_OPENROAD) flow/shift_probe.tcl)
+	cat $(BUILD)/shift_probe_sdc/report_sdc.txt $(BUILD)/shift_probe_flow/report_flow.txt
 
 # ------------------------------------------------------------------------------
 # Placement wire RC against the routed extraction

@@ -7,15 +7,26 @@
 # 260 ps after the scan input port (R04 missed hold there by 20 ps), and
 # the func round does not time the scan inputs or SI pins. The shift round's
 # delay cells drive SI pins and scan nets alone, which func mode does not
-# time with scan enable held low.
+# time with scan enable held low. Before release 1.1 this round saw no
+# register behind the regional gates, and so none of 12 of the 16 scan
+# inputs' chain heads.
 set mode       $::env(HOLD_MODE)
 set stage_name hold_$mode
 set previous   [dict get {func repair_tree shift hold_func} $mode]
 set database   $::env(BUILD_DIR)/$previous/$::env(DESIGN_NAME).$previous.odb
 source flow/finish_load.tcl
 
+# The shift session reads the shift SDC with scan_en held at the scan flops
+# and the scan output gates rather than at the port, so that the registers
+# behind the regional gates keep their clock (flow/shift_case.tcl)
 set ::clock_tree_built 1
-read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+if {$mode eq "shift"} {
+  source flow/shift_case.tcl
+  read_sdc [shift_sdc_for_timer $::env(SDC_SHIFT) $stage_dir/shift_timer.sdc]
+  check_shift_case
+} else {
+  read_sdc $::env(SDC_FUNC)
+}
 estimate_parasitics -placement
 
 timing_summary $stage_dir/timing_before_repair.txt $corners

@@ -1,7 +1,11 @@
 # ==============================================================================
-# shift_probe.tcl : scan input hold paths, gate case held or free
+# shift_probe.tcl : scan input hold paths in a shift session, at SS
 # ==============================================================================
 
+# PROBE_SDC sdc reads the shift SDC as it stands, with the case on the scan_en
+# port; PROBE_SDC flow reads the copy that the flow's shift sessions read,
+# with the case on the scan flops and scan output gates (flow/shift_case.tcl)
+set probe $::env(PROBE_SDC)
 set corners {ss}
 set database $::env(BUILD_DIR)/final/$::env(DESIGN_NAME).final.odb
 source flow/finish_load.tcl
@@ -9,7 +13,15 @@ set spef $::env(BUILD_DIR)/views/$::env(DESIGN_NAME)_ss.spef
 
 read_spef -corner ss $spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC_SHIFT)
+if {$probe eq "flow"} {
+  source flow/shift_case.tcl
+  read_sdc [shift_sdc_for_timer $::env(SDC_SHIFT) $stage_dir/shift_timer.sdc]
+  check_shift_case
+} elseif {$probe eq "sdc"} {
+  read_sdc $::env(SDC_SHIFT)
+} else {
+  error "shift_probe: PROBE_SDC is '$probe', not sdc or flow"
+}
 read_spef -corner ss $spef
 set_propagated_clock [all_clocks]
 
@@ -55,16 +67,17 @@ proc report_heads {file label} {
   puts $file ""
 }
 
-set file [open $stage_dir/report.txt w]
-report_heads $file "Case 1 on the scan_en port, as the shift SDC sets it"
-
-# The gates' SE pins are left free, so their clocks pass; every scan flop
-# still sees its scan input selected
-unset_case_analysis [get_ports scan_en]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set_case_analysis 1 [get_pins [$inst getName]/SE]
+# Endpoints with a hold check, and scan inputs with a hold path
+set timed 0
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    incr timed
   }
 }
-report_heads $file "Case 1 on the scan flops' SE pins, the clock gates' SE free"
+set file [open $stage_dir/report_$probe.txt w]
+report_heads $file [dict get {
+  sdc  "Shift SDC as it stands: case 1 on the scan_en port"
+  flow "Flow's shift sessions: case 1 on the scan flops' SE pins and the scan output gates"} $probe]
+puts $file "hold endpoints timed at SS: $timed of [llength [sta::endpoints]] endpoints"
 close $file
