@@ -13,8 +13,12 @@ export CTS_SETUP_MARGIN     = 20
 export CTS_SETUP_ITERATIONS = 300
 export CTS_HOLD_MARGIN      = 12
 
-# Hold repair in shift mode, ahead of routing
-export SHIFT_HOLD_MARGIN = 15
+# Hold repair in shift mode, ahead of routing. The chain paths are the func
+# round's SI paths on the same tree, so they take its margin. At 15 ps, with
+# the registers behind the regional gates timed, the round found 2,250
+# endpoints short and put in 2,186 buffers. The scan inputs get a wider
+# margin in the routed block's shift ECO round.
+export SHIFT_HOLD_MARGIN = 12
 
 # Global route
 # Clocks run on M5 to M7, above the SRAMs' obstructions (M1 to M4), so that
