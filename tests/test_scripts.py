@@ -48,3 +48,42 @@ def test_slack_table_fails_on_unparsed_line():
 def test_slack_table_fails_on_missing_report(tmp_path):
     result = run("slack_table.py", f"a={tmp_path / 'none.txt'}", f"b={tmp_path / 'none.txt'}")
     assert result.returncode != 0
+
+
+# Shift SDC as the flow's shift sessions and the top read it
+
+def shift_copy(tmp_path, text):
+    source = tmp_path / "shift.sdc"
+    target = tmp_path / "copy" / "shift_timer.sdc"
+    source.write_text(text)
+    script = tmp_path / "copy.tcl"
+    script.write_text(f"source {ROOT / 'flow' / 'shift_case.tcl'}\n"
+                      f"puts [shift_sdc_for_timer {source} {target}]\n")
+    result = subprocess.run(["tclsh", str(script)], capture_output=True, text=True)
+    return result, target
+
+
+def test_shift_case_moves_to_scan_loads(tmp_path):
+    sdc = (ROOT / "constraints" / "imp_mapper_shift.sdc").read_text()
+    result, target = shift_copy(tmp_path, sdc)
+    assert result.returncode == 0, result.stdout + result.stderr
+    copy = target.read_text()
+    assert "set_case_analysis 1 [get_ports scan_en]" not in copy
+    assert 'ref_name =~ SDFH*' in copy and "scan_out_gate_*" in copy
+    head, tail = sdc.split("set_case_analysis 1 [get_ports scan_en]")
+    assert copy.startswith(head) and copy.endswith(tail)
+
+
+def test_shift_case_fails_without_port_case(tmp_path):
+    sdc = (ROOT / "constraints" / "imp_mapper_shift.sdc").read_text()
+    result, target = shift_copy(tmp_path, sdc.replace("set_case_analysis 1 [get_ports scan_en]", ""))
+    assert result.returncode != 0
+    assert "not once" in result.stderr
+    assert not target.exists()
+
+
+def test_shift_case_fails_on_second_port_case(tmp_path):
+    sdc = (ROOT / "constraints" / "imp_mapper_shift.sdc").read_text()
+    result, _ = shift_copy(tmp_path, sdc + "set_case_analysis 1 [get_ports scan_en]\n")
+    assert result.returncode != 0
+    assert "2 times" in result.stderr
