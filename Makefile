@@ -107,7 +107,7 @@ ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/so_ci
 	$(MAKE) ci-flow
 	$(MAKE) scan_report xprop_sim bench_seeds
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_scripts.py tests/test_latency_probe.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_scripts.py tests/test_latency_probe.py tests/test_liberty_views.py
 
 # Every bench run at the default seed and at further seeds, in Verilator
 BENCH_SEEDS ?= default $(shell seq 1 20) 65 70 95 103

@@ -98,7 +98,7 @@ VIEWS_COMMIT_DIR ?= views
 export VIEWS_ODB VIEWS_DIR VIEWS_PARASITICS
 
 VIEWS_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).v
-VIEWS_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEWS_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner)_$(side).lib))
 VIEWS_SCAN    = $(VIEWS_DIR)/$(DESIGN_NAME)_scan.json
 
 # Copies kept in the repository, which sign-off compares with a fresh build
@@ -127,7 +127,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_NETLIST) $(call content,scripts/lef_abs
 	  > $(BUILD)/views_common/lef_check.txt; status=$$?; cat $(BUILD)/views_common/lef_check.txt; test $$status -eq 0
 	mv $@.new $@
 
-# Parasitics and input slews, then the timing model, each corner alone
+# Parasitics and input slews, then the early and late timing models, each
+# corner alone
 view_slews = $(BUILD)/views_$(1)_parasitics/input_slews.sdc
 
 # The extractions are kept: the ECO rounds and the views check read them
@@ -137,8 +138,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_ODB) $(call content,flow/views.tcl f
 	$(call run_stage,views_$*_parasitics,env VIEW_CORNER=$* \
 	  VIEW_SLEWS=$(call view_slews,$*) $(VIEWS_OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
-    $(call content,flow/views_model.tcl flow/views_stamp.tcl flow/finish_load.tcl $(SDC_FUNC))
+# One session writes both models of a corner
+$(VIEWS_DIR)/$(DESIGN_NAME)_%_early.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%_late.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
+    $(call content,flow/views_model.tcl flow/views_stamp.tcl flow/finish_load.tcl scripts/liberty_views.py $(SDC_FUNC))
 	$(call run_stage,views_$*,env VIEW_CORNER=$* \
 	  VIEW_SLEWS=$(call view_slews,$*) $(VIEWS_OPENROAD) flow/views_model.tcl)
 
@@ -155,7 +157,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_scan.txt: $(VIEWS_SCAN) ;
 # Checks and repository copies of the views
 # ------------------------------------------------------------------------------
 
-# Model against the flat netlist and its SPEF, port by port at each corner
+# Models against the flat netlist and its SPEF, port by port at each corner,
+# both with the SDC's derates
 views_check: views
 	mkdir -p $(VIEWS_CHECK)
 	$(PYTHON) scripts/check_liberty_model.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK) \
@@ -163,7 +166,7 @@ views_check: views
 	  status=$$?; cat $(VIEWS_CHECK)/report.txt; exit $$status
 
 # The checks on planted faults, each of which must fail with exit 1. The
-# shifted arc reuses the flat tables of views_check where they exist.
+# Liberty cases reuse the flat tables of views_check where they exist.
 views_cases: views
 	@mkdir -p $(VIEWS_CHECK)/case; \
 	faults=$$($(PYTHON) -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["faults"]))' \
@@ -179,8 +182,12 @@ views_cases: views
 	  --case $(VIEWS_CASES)/scan_order_swapped.json > $(VIEWS_CHECK)/case/scan_case.txt; \
 	  test $$? -eq 1 && echo "views_cases: the reordered chain is caught"
 	$(PYTHON) scripts/check_liberty_model.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK)/case --corners ss \
+	  --threads $(VIEWS_THREADS) --case $(VIEWS_CASES)/liberty_min_arc_late.json --flat-from $(VIEWS_CHECK) \
+	  > $(VIEWS_CHECK)/case/report_min_arc.txt; status=$$?; cat $(VIEWS_CHECK)/case/report_min_arc.txt; \
+	  test $$status -eq 1 && echo "views_cases: the min arc from the late arrival is caught"
+	$(PYTHON) scripts/check_liberty_model.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK)/case --corners ss \
 	  --threads $(VIEWS_THREADS) --case $(VIEWS_CASES)/liberty_arc_shifted.json --flat-from $(VIEWS_CHECK) \
-	  > $(VIEWS_CHECK)/case/report.txt; status=$$?; cat $(VIEWS_CHECK)/case/report.txt; \
+	  > $(VIEWS_CHECK)/case/report_shifted.txt; status=$$?; cat $(VIEWS_CHECK)/case/report_shifted.txt; \
 	  test $$status -eq 1 && echo "views_cases: the shifted arc is caught"
 
 # Every committed view starts with its generated-by line

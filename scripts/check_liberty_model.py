@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_liberty_model.py : block timing model against flat timing
+# check_liberty_model.py : early and late block models against flat timing
 # ==============================================================================
 
 import argparse
@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 from pathlib import Path
+
+from liberty_views import SIDES, timing_groups
 
 SESSION = "scripts/liberty_model_ports.tcl"
 SESSION_TIMEOUT_S = 3600
@@ -27,11 +29,6 @@ LEFT_OUT = [
     (re.compile(r"^scan_"), "scan port, idle or bounded by set_max_delay in func"),
     (re.compile(r"^rx_align$"), "clk_core synchronizer input, bounded by set_max_delay"),
 ]
-
-# write_timing_model gives each clock-to-output arc one table, from the late
-# arrival, so the model's early output arrival is the late one and is shown
-# for the top's hold margin but not judged
-NOT_JUDGED = {"output min"}
 
 TOLERANCE_PCT = 1.0
 TOLERANCE_PS = 5.0
@@ -89,38 +86,61 @@ def wrapper_sdc(func_sdc, path):
     path.write_text(text[:match.start()])
 
 
-def plant_fault(lib, case, path):
-    """A copy of the model with one arc shifted, as a case file says."""
+def plant_fault(libraries, case, out):
+    """Copies of the early and late models with the fault of a case file."""
     fault = json.loads(Path(case).read_text())
-    text = Path(lib).read_text()
-    start = text.find(f'pin("{fault["pin"]}")')
-    if start < 0:
-        raise CheckError(f"case: no pin {fault['pin']} in {lib}")
-    depth = 0
-    for end in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[end], 0)
-        if depth == 0:
-            break
-    block = text[start:end]
+    texts = {side: Path(path).read_text() for side, path in libraries.items()}
+    side = fault["library"]
+    if side not in texts:
+        raise CheckError(f"case: no {side} library")
+    if fault["change"] == "late clock-to-output arcs":
+        texts[side], changed = replace_edge_arcs(texts[side], texts["late"])
+        summary = f"{changed} clock-to-output arcs of the {side} model replaced by the late model's"
+    elif fault["change"] == "shift":
+        texts[side], changed = shift_arc(texts[side], fault)
+        summary = f"{changed} values of the {side} model moved by {fault['add_ps']} ps"
+    else:
+        raise CheckError(f"case: no change {fault['change']!r}")
+    if not changed:
+        raise CheckError(f"case: {fault['name']} changes nothing")
+    planted = {}
+    for name, text in texts.items():
+        planted[name] = out / f"{Path(libraries[name]).stem}_case.lib"
+        planted[name].write_text(text)
+    print(f"case: {fault['name']} ({summary})")
+    return planted
+
+
+def replace_edge_arcs(text, donor):
+    """The text with every clock-to-output timing group taken from the donor model."""
+    donors = {(pin, related, role): donor[start:end]
+              for pin, related, role, start, end in timing_groups(donor) if role.endswith("_edge")}
+    changed = 0
+    for pin, related, role, start, end in reversed(timing_groups(text)):
+        key = (pin, related, role)
+        if role.endswith("_edge") and key in donors and donors[key] != text[start:end]:
+            text = text[:start] + donors[key] + text[end:]
+            changed += 1
+    return text, changed
+
+
+def shift_arc(text, fault):
     changed = 0
 
     def shift(match):
         nonlocal changed
         numbers = [float(value) + fault["add_ps"] for value in match.group(2).split(",")]
         changed += len(numbers)
-        return match.group(1) + ",".join(f"{value:.5f}" for value in numbers) + '")'
+        return match.group(1) + ", ".join(f"{value:.3f}" for value in numbers) + '")'
 
-    groups = block.split("timing()")
-    for index, group in enumerate(groups):
-        if f'related_pin : "{fault["related_pin"]}"' in group:
+    for pin, related, role, start, end in reversed(timing_groups(text)):
+        if pin == fault["pin"] and related == fault["related_pin"] and role.endswith("_edge"):
+            group = text[start:end]
             for table in fault["tables"]:
                 group = re.sub(rf'({table}\([^)]*\)\s*{{(?:\s*index_1\([^)]*\);)?\s*values\(")([^"]*)"\)',
                                shift, group)
-            groups[index] = group
-    if not changed:
-        raise CheckError(f"case: no {fault['tables']} table of {fault['pin']} against {fault['related_pin']}")
-    path.write_text(text[:start] + "timing()".join(groups) + text[end:])
-    print(f"case: {fault['name']} ({changed} values moved by {fault['add_ps']} ps)")
+            text = text[:start] + group + text[end:]
+    return text, changed
 
 
 def run_session(kind, corner, settings, out, log):
@@ -145,44 +165,46 @@ def read_table(path):
     clocks, ports, insertion = {}, {}, {}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "clock" and len(fields) == 3:
-            clocks[fields[1]] = float(fields[2])
-        elif fields[0] == "insertion" and len(fields) == 5:
-            insertion[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
-        elif fields[0] == "port" and len(fields) == 7:
-            values = [None if value == "none" else float(value) for value in fields[3:]]
-            ports[fields[1]] = (fields[2], values)
-        else:
+        try:
+            if fields[0] == "clock" and len(fields) == 3:
+                clocks[fields[1]] = float(fields[2])
+            elif fields[0] == "insertion" and len(fields) == 5:
+                insertion[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
+            elif fields[0] == "port" and len(fields) == 5:
+                values = [value if value in ("none", "unread") else float(value) for value in fields[3:]]
+                ports[fields[1]] = (fields[2], values)
+            else:
+                raise ValueError
+        except ValueError:
             raise CheckError(f"{path}: line not understood: {line[:60]}")
     if not clocks or not ports:
         raise CheckError(f"{path} holds no clocks or no ports")
     return clocks, ports, insertion
 
 
-def model_insertion(lib):
-    """Clock pins of the model and their min and max clock tree path, rising."""
-    text = Path(lib).read_text()
+def model_insertion(libraries):
+    """Clock pins of the model: the min tree path of the early model and the max of the late, rising."""
     found = {}
-    for match in re.finditer(r'pin\("([^"]+)"\)\s*{\s*direction : input;\s*clock : true;', text):
-        start = match.end()
-        block = text[start:text.find("\n    }\n", start)]
-        paths = {}
-        for kind, value in re.findall(r'timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*{\s*'
-                                      r'values\("([^"]+)"\)', block):
-            paths[kind] = float(value)
-        found[match.group(1)] = paths
+    for side, kind in (("early", "min"), ("late", "max")):
+        text = Path(libraries[side]).read_text()
+        for pin, _, role, start, end in timing_groups(text):
+            if role == f"{kind}_clock_tree_path":
+                match = re.search(r'cell_rise\(scalar\)\s*{\s*values\("([^"]+)"\)', text[start:end])
+                if not match:
+                    raise CheckError(f"{libraries[side]}: {pin} {role} has no cell_rise")
+                found.setdefault(pin, {})[kind] = float(match.group(1))
     return found
 
 
-def check_insertion(corner, flat_insertion, pin_arrival, lib, clocks):
+def check_insertion(corner, flat_insertion, pin_arrival, libraries, clocks):
     """The model's clock tree paths, from its clock pin, against the flat registers' clock arrivals."""
-    model = model_insertion(lib)
+    model = model_insertion(libraries)
     for clock, paths in model.items():
         if clock in pin_arrival:
             for kind, index in (("min", 0), ("max", 1)):
                 if kind in paths:
                     paths[kind] += pin_arrival[clock][index]
-    print(f"\n{corner}: clock insertion, model clock tree paths against the flat registers, ps")
+    print(f"\n{corner}: clock insertion, derated, model clock tree paths against the flat registers, ps")
     print(f"{'clock':<9} {'registers':>9} {'flat min':>9} {'model min':>9} {'flat max':>9} "
           f"{'model max':>9} {'tolerance':>9}  verdict")
     misses = 0
@@ -201,15 +223,31 @@ def check_insertion(corner, flat_insertion, pin_arrival, lib, clocks):
     return misses
 
 
+def check_arc_sets(corner, libraries):
+    """Both models must carry the same check and tree arcs: OpenSTA drops a check that one lacks."""
+    sets = {}
+    for side, path in libraries.items():
+        sets[side] = {(pin, related, role) for pin, related, role, _, _ in timing_groups(Path(path).read_text())
+                      if not role.endswith("_edge")}
+    differ = sorted(sets["early"] ^ sets["late"])
+    edges = {side: sum(1 for *_, role, _, _ in timing_groups(Path(path).read_text()) if role.endswith("_edge"))
+             for side, path in libraries.items()}
+    print(f"\n{corner}: {len(sets['late'])} check and tree arcs in the late model, "
+          f"{len(differ)} differ from the early model's; clock-to-output arcs early {edges['early']}, "
+          f"late {edges['late']}")
+    for pin, related, role in differ[:10]:
+        print(f"MISS  {pin} {role} against {related or '-'}: in one model only")
+    return len(differ)
+
+
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
 
-def compare(corner, flat, model, judge, out):
+def compare(flat, model, out):
     """Rows of (port, figure, clock, flat, model, difference, tolerance, verdict)."""
     clocks, flat_ports, _ = flat
     _, model_ports, _ = model
-    offset = 0 if judge == "derated" else 2
     rows, left_out = [], []
     for name in sorted(set(flat_ports) | set(model_ports)):
         reason = next((why for pattern, why in LEFT_OUT if pattern.search(name)), None)
@@ -228,12 +266,14 @@ def compare(corner, flat, model, judge, out):
         tolerance = max(clocks[clock] * TOLERANCE_PCT / 100, TOLERANCE_PS)
         for side in (0, 1):
             figure = FIGURES[(direction, side)]
-            flat_value, model_value = flat_values[offset + side], model_values[offset + side]
-            if flat_value is None and model_value is None:
-                rows.append((name, figure, clock, None, None, None, tolerance, "no path"))
-            elif flat_value is None or model_value is None:
-                rows.append((name, figure, clock, flat_value, model_value, None, tolerance,
-                             "path in one only"))
+            flat_value, model_value = flat_values[side], model_values[side]
+            if flat_value == "unread":
+                verdict = "unread" if model_value in ("none", "unread") else "figure for an unread port"
+                rows.append((name, figure, clock, None, None, None, tolerance, verdict))
+            elif flat_value == "none" or model_value in ("none", "unread"):
+                rows.append((name, figure, clock, None if flat_value == "none" else flat_value,
+                             None if model_value in ("none", "unread") else model_value, None, tolerance,
+                             "no figure"))
             else:
                 difference = model_value - flat_value
                 verdict = "ok" if abs(difference) <= tolerance else "OVER"
@@ -248,50 +288,62 @@ def compare(corner, flat, model, judge, out):
     return rows, left_out
 
 
-def summary(corner, judge, rows, left_out, judged=True):
-    print(f"\n{corner}: port slacks of the model against the flat netlist ({judge}), ps")
-    print(f"{'figure':<13} {'ports':>6} {'no path':>8} {'mean':>7} {'worst':>7}  {'worst port':<22} "
-          f"{'tolerance':>9} {'over':>5}")
-    misses = [row for row in rows if row[7] not in ("ok", "no path") and row[1] not in NOT_JUDGED]
+def shown(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def summary(corner, rows, left_out):
+    print(f"\n{corner}: derated port slacks of the model against the flat netlist, ps")
+    print(f"{'figure':<13} {'ports':>6} {'unread':>7} {'mean':>7} {'worst':>7}  {'worst port':<22} "
+          f"{'tolerance':>9} {'over':>5} {'missing':>8}")
+    misses = [row for row in rows if row[7] not in ("ok", "unread")]
     for figure in FIGURES.values():
         chosen = [row for row in rows if row[1] == figure]
         timed = [row for row in chosen if row[5] is not None]
         if not chosen:
+            print(f"{figure:<13} no ports  MISS")
+            misses.append(("-", figure, "-", None, None, None, 0.0, "no ports"))
             continue
         worst = max(timed, key=lambda row: abs(row[5])) if timed else None
         mean = sum(row[5] for row in timed) / len(timed) if timed else 0.0
         over = sum(1 for row in chosen if row[7] == "OVER")
-        print(f"{figure:<13} {len(chosen):>6} {len(chosen) - len(timed):>8} {mean:>7.1f} "
+        unread = sum(1 for row in chosen if row[7] == "unread")
+        missing = len(chosen) - len(timed) - unread
+        print(f"{figure:<13} {len(chosen):>6} {unread:>7} {mean:>7.1f} "
               f"{worst[5] if worst else 0:>7.1f}  {worst[0] if worst else '-':<22} "
-              f"{worst[6] if worst else 0:>9.1f} {over:>5}" + ("  not judged" if figure in NOT_JUDGED else ""))
+              f"{worst[6] if worst else 0:>9.1f} {over:>5} {missing:>8}")
     reasons = {}
     for name, reason in left_out:
         reasons.setdefault(reason, []).append(name)
     for reason, names in reasons.items():
-        print(f"left out: {len(names)} ports ({names[0]} ...), {reason}")
-    for row in misses[:10] if judged else []:
-        print(f"MISS  {row[0]} {row[1]}: flat {row[3]}, model {row[4]}, difference {row[5]}, "
-              f"tolerance {row[6]:.1f}: {row[7]}")
-    return len(misses) if judged else 0
+        print(f"left out: {len(names)} ports ({', '.join(names[:3])}{' ...' if len(names) > 3 else ''}), {reason}")
+    for row in misses[:10]:
+        print(f"MISS  {row[0]} {row[1]}: flat {shown(row[3])}, model {shown(row[4])}, "
+              f"difference {shown(row[5])}, tolerance {row[6]:.1f}: {row[7]}")
+    return len(misses)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the block's Liberty model with flat timing")
+    parser = argparse.ArgumentParser(description="Compare the block's early and late Liberty models with flat timing")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--design", default=os.environ.get("DESIGN_NAME", "imp_mapper"))
     parser.add_argument("--sdc", default=os.environ.get("SDC_FUNC"))
-    # write_timing_model sets the SDC's derates aside, so the model is judged
-    # without them and the derated figures are printed for the top's margin
-    parser.add_argument("--judge", choices=["derated", "nominal"], default="nominal")
-    parser.add_argument("--case", help="JSON file of one arc to shift in the model")
+    parser.add_argument("--case", help="JSON file of a fault to plant in the models")
     parser.add_argument("--flat-from", help="folder whose flat session tables are reused")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     views, out = Path(args.views), Path(args.out)
     top = f"{args.design}_wrapper"
+    planted = ""
+    if args.case:
+        try:
+            planted = f"PLANTED CASE {json.loads(Path(args.case).read_text())['name']}: this run must fail"
+        except (OSError, ValueError, KeyError):
+            planted = f"PLANTED CASE {args.case}: this run must fail"
+        print(planted)
     misses = 0
     try:
         out.mkdir(parents=True, exist_ok=True)
@@ -304,15 +356,13 @@ def main():
         wrapper_sdc(args.sdc, out / f"{top}.sdc")
 
         for corner in args.corners:
-            lib = views / f"{args.design}_{corner}.lib"
+            libraries = {side: views / f"{args.design}_{corner}_{side}.lib" for side in SIDES}
             spef = views / f"{args.design}_{corner}.spef"
-            for path in (netlist, lef, lib, spef):
+            for path in (netlist, lef, spef, *libraries.values()):
                 if not path.is_file():
                     raise CheckError(f"{path} is missing")
             if args.case:
-                altered = out / f"{args.design}_{corner}_case.lib"
-                plant_fault(lib, args.case, altered)
-                lib = altered
+                libraries = plant_fault(libraries, args.case, out)
 
             flat_table = out / f"flat_{corner}.tsv"
             if args.flat_from and (Path(args.flat_from) / flat_table.name).is_file():
@@ -325,24 +375,27 @@ def main():
                             flat_table, out / f"flat_{corner}.log")
             model_table = out / f"model_{corner}.tsv"
             run_session("model", corner, {"PORTS_NETLIST": out / f"{top}.v", "PORTS_TOP": top,
-                                          "PORTS_LIB": lib, "PORTS_LEF": lef,
+                                          "PORTS_LIB_EARLY": libraries["early"],
+                                          "PORTS_LIB_LATE": libraries["late"], "PORTS_LEF": lef,
                                           "PORTS_SDC": out / f"{top}.sdc", "THREADS": args.threads},
                         model_table, out / f"model_{corner}.log")
 
             flat, model = read_table(flat_table), read_table(model_table)
-            for judge in ("derated", "nominal"):
-                if judge == args.judge:
-                    continue
-                rows, left_out = compare(corner, flat, model, judge, out / f"compare_{corner}_{judge}.tsv")
-                print(f"\n{corner}: not judged, for reference:", end="")
-                summary(corner, judge, rows, [], judged=False)
-            rows, left_out = compare(corner, flat, model, args.judge, out / f"compare_{corner}.tsv")
-            misses += summary(corner, args.judge, rows, left_out)
-            misses += check_insertion(corner, flat[2], model[2], lib, flat[0])
-    except (OSError, ValueError, KeyError, IndexError, CheckError) as error:
-        print(f"check_liberty_model: cannot check: {error}", file=sys.stderr)
+            rows, left_out = compare(flat, model, out / f"compare_{corner}.tsv")
+            misses += summary(corner, rows, left_out)
+            misses += check_insertion(corner, flat[2], model[2], libraries, flat[0])
+            misses += check_arc_sets(corner, libraries)
+    # Any failure of the check itself exits with 2, so that a crash is never
+    # read as a pass, nor as a planted case that was caught
+    except Exception as error:
+        print(f"check_liberty_model: cannot check: {error!r}", file=sys.stderr)
+        print(f"\ncheck_liberty_model: cannot check: {error!r}")
+        if planted:
+            print(planted)
         sys.exit(2)
     print(f"\ncheck_liberty_model: {misses} misses")
+    if planted:
+        print(planted)
     sys.exit(1 if misses else 0)
 
 

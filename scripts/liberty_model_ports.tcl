@@ -9,28 +9,33 @@ set corner [string toupper $::env(PORTS_CORNER)]
 # Libraries and netlist
 # ------------------------------------------------------------------------------
 
+# The model's libraries are read as the top reads them: the early one for
+# min analysis and the late one for max analysis of the corner
+set scene [string tolower $corner]
+define_corners $scene
 foreach lib [concat $::env(LIBS_$corner) $::env(LIBS_${corner}_SLVT)] {
-  read_liberty $lib
+  read_liberty -corner $scene $lib
+}
+if {$kind eq "model"} {
+  read_liberty -corner $scene -min $::env(PORTS_LIB_EARLY)
+  read_liberty -corner $scene -max $::env(PORTS_LIB_LATE)
 }
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 if {$kind eq "model"} {
-  read_liberty $::env(PORTS_LIB)
   read_lef $::env(PORTS_LEF)
 }
 
 read_verilog $::env(PORTS_NETLIST)
 link_design $::env(PORTS_TOP)
 
-if {$kind eq "flat"} {
-  read_spef $::env(PORTS_SPEF)
-} else {
+if {$kind eq "model"} {
   # The model must stand in for the block, not an empty shell
-  set block_cell [get_lib_cells */$::env(DESIGN_NAME)]
-  if {[llength $block_cell] != 1} {
-    puts "\[ERROR PORTS\] no Liberty cell $::env(DESIGN_NAME)"
+  set block_cells [get_lib_cells */$::env(DESIGN_NAME)]
+  if {[llength $block_cells] != 2} {
+    puts "\[ERROR PORTS\] [llength $block_cells] Liberty cells $::env(DESIGN_NAME), not an early and a late one"
     exit 1
   }
 }
@@ -45,16 +50,30 @@ set ::clock_tree_built 0
 read_sdc $::env(PORTS_SDC)
 set_propagated_clock [all_clocks]
 
+# The SPEF follows the SDC, so that the port loads are in place before the
+# first delay calculation: a load changed after it is not seen in full
+if {$kind eq "flat"} {
+  read_spef $::env(PORTS_SPEF)
+}
+
+# The model carries the block's derates in its arcs, so the top's derates,
+# here the SDC's own, stay off its cell
+if {$kind eq "model"} {
+  foreach side {early late} {
+    set_timing_derate -$side 1.0 -cell_delay $block_cells
+  }
+}
+
 # ------------------------------------------------------------------------------
-# Port slacks, with the SDC's derates and without them
+# Port slacks, derated
 # ------------------------------------------------------------------------------
 
-# A port whose net reaches no cell, such as an unread input, has no slack
+# An input that reaches no cell has no slack and is marked unread
 proc slack_text {port side} {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    return none
+    return unread
   }
   set value [get_property $port slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e20} {
@@ -77,13 +96,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 set table [dict create]
-foreach pass {derated nominal} {
-  if {$pass eq "nominal"} {
-    unset_timing_derate
-  }
-  foreach port $ports {
-    dict lappend table [get_full_name $port] [slack_text $port max] [slack_text $port min]
-  }
+foreach port $ports {
+  dict set table [get_full_name $port] [list [slack_text $port max] [slack_text $port min]]
 }
 
 set file [open $::env(PORTS_OUT) w]
@@ -91,8 +105,8 @@ foreach clock [all_clocks] {
   puts $file [format "clock\t%s\t%.3f" [get_name $clock] [get_property $clock period]]
 }
 
-# Clock insertion of the flat block: earliest and latest rising clock edge at
-# its registers, without derates
+# Clock insertion of the flat block: earliest and latest derated rising
+# clock edge at its registers
 if {$kind eq "flat"} {
   foreach clock [all_clocks] {
     set early {}
@@ -114,7 +128,7 @@ if {$kind eq "flat"} {
   }
 }
 
-# The model's clock pins are reached through the driving cell of the port
+# Arrival at the model's clock pins, which the tree arcs add to
 if {$kind eq "model"} {
   foreach clock [all_clocks] {
     set source [get_full_name [lindex [get_property $clock sources] 0]]
