@@ -401,6 +401,28 @@ In shift, all three clock pins run at 100 MHz. The chains' order, lengths and
 clocks are given by the scan description view of the block, written from the
 stitched database.
 
+The shift SDC view holds ``scan_en`` at 1 on its scan loads rather than on
+the port: the SE pin of every scan flop (SDFHx1_ASAP7_75t_L) and the B pin of
+each of the 16 scan output gates (``scan_out_gate_0`` to ``_15``). The four
+regional gates' SE pins are left free. OpenSTA passes no rising clock edge
+through an ICGx2_ASAP7_75t_L whose SE is held at 1, because the condition on
+the cell's falling arc then disables its default arc, so a case on the port
+would leave every register behind the gates without a clock and their chain
+paths untimed. With the view's case, 19,031 hold checks are timed in shift
+at SS, as many as the sign-off run times. A top that ties the block's
+``scan_en`` to its own scan enable and sets the case at its own port must set
+it on the same pins inside the block instead, for example:
+
+.. code-block:: tcl
+
+   set_case_analysis 1 [get_pins -of_objects \
+     [get_cells -filter "ref_name =~ SDFH*" u_imp/*] -filter "name == SE"]
+   set_case_analysis 1 [get_pins u_imp/scan_out_gate_*/B]
+
+where ``u_imp`` stands for the block's instance. In OpenSTA, on the hand-off
+netlist under a one-instance top, these commands find 8,897 SE pins and 16
+gate pins, hold the flops' SE at 1 and leave the gates' SE free.
+
 12 Hand-off views
 =================
 
@@ -420,23 +442,72 @@ Table 13 lists them.
    ``imp_mapper_physical.v``        routed netlist with every cell and the
                                     supply connections
    ``imp_mapper.lef``               abstract for the top's placement and routing
-   ``imp_mapper_ss.lib`` and        timing model per corner, each written in a
-   ``_tt``, ``_ff``                 session of its own
+   ``imp_mapper_ss_early.lib``,     early and late timing models per corner,
+   ``imp_mapper_ss_late.lib`` and   both written in one session of their own
+   ``_tt``, ``_ff`` pairs           (section 12.1)
    ``imp_mapper_ss.spef`` and       extracted parasitics per corner
    ``_tt``, ``_ff``
    ``imp_mapper.def``               placed and routed block
-   ``imp_mapper_func.sdc``,         constraints of each mode
-   ``imp_mapper_shift.sdc``
+   ``imp_mapper_func.sdc``,         constraints of each mode, the shift SDC
+   ``imp_mapper_shift.sdc``         with the case of ``scan_en`` on its scan
+                                    loads (section 11)
    ``imp_mapper_scan.json``,        chains, lengths, clocks, lockup latches and
    ``imp_mapper_scan.txt``          shift conditions (section 11)
    ``final/imp_mapper.gds``         layout with the kit's cell layouts, streamed
                                     by KLayout; the SRAMs are empty cells
    ================================ =============================================
 
+12.1 Timing models
+------------------
+
+Each corner has two models of the block. The late model gives each output's
+clock-to-output arc from the late arrival, and the early model from the
+early arrival. Both carry the same setup and hold checks on the inputs, setup
+from the late data path against the early capture clock and hold from the
+early data path against the late capture clock, and the same clock-tree-path
+arcs, whose min and max are the earliest early and latest late arrival at the
+clock pins of the clock's registers. The block's own 5% derate on cells and
+wires (10% on the SRAM cell) is folded into every figure, and the block's
+clock uncertainty is left out, since the top applies its own. The arcs are
+written without the SDC's drivers on the inputs, at the input slews that
+those drivers give, and the output arcs are tables over load from 1.25 fF to
+80 fF.
+
+OpenSTA drops a check that stands in only one of a min and max library pair,
+which is why both models carry all the checks. The top reads the early model
+as the min library and the late model as the max library of each corner, and
+keeps its own derate off the block's cell, because the block's derate is
+already in the arcs:
+
+.. code-block:: tcl
+
+   define_corners ss tt ff
+   foreach corner {ss tt ff} {
+     foreach lib $top_libs($corner) {
+       read_liberty -corner $corner $lib
+     }
+     read_liberty -corner $corner -min views/imp_mapper_${corner}_early.lib
+     read_liberty -corner $corner -max views/imp_mapper_${corner}_late.lib
+   }
+   # after the top's own set_timing_derate
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */imp_mapper]
+   set_timing_derate -late  1.0 -cell_delay [get_lib_cells */imp_mapper]
+
+Without the last two lines the top's 5% derate falls on the block's arcs a
+second time (22.8 ps on an output's max arc at SS). The reset, scan and
+``rx_align`` inputs carry arcs that give their flat slack against their SDC
+clock, although the block's constraints bound them by exceptions rather than
+budgets (section 4).
+
 The timing models are checked against the flat block by ``make
-views_check``: port by port, the same budgets timed on the model and on the
-flat netlist with its SPEF agree within 1% of the period or 5 ps at SS, TT
-and FF, and each clock's tree arcs agree with the flat arrivals.
+views_check``. At SS, TT and FF, port by port, the same budgets are timed on
+the models and on the flat netlist with its SPEF and the SDC's derates, for
+input setup and hold and output max and min, and the models' clock-tree-path
+arcs are compared with the flat arrivals. The figures must agree within 1% of
+the clock's period or 5 ps, whichever is larger. Table 14 gives the largest
+differences on the released block.
+
+FIGURES_TABLE_14
 
 13 Known weaknesses
 ===================

@@ -47,13 +47,13 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 
 - Each regional gate's enable passes one inverter after its flop, since the scan flops have only an inverted output; the plan asks for wire alone. The enables' setup slack is 349 ps and more, over 10% of the period, so the inverter stays and is listed here.
 - OpenROAD's setup repair re-times the whole block after each move once the tree is built, about 5 s a move with the slow corner alone and no progress with both corners loaded. Setup is repaired on the tree with SS alone (capped at 300 iterations) and closed after routing by Vt swaps (`flow/eco_vt.tcl`, 2,794 cells).
-- The flow's own shift-mode sessions do not time the `clk_core` registers behind the regional gates. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and the shift SDC holds `scan_en` at 1 by case analysis, so those registers have no clock edge there. `make shift_probe` shows it on the block of R07 (and of R06, with the same figures): with the case as the SDC sets it, 12 of the 16 scan inputs have no hold path; with the case moved to the scan flops' SE pins, all 16 have one, at 32.2 to 203.4 ps of hold slack at SS. The flow's shift hold repair therefore never saw those paths, and the delay cells at the chain heads are put in by rule (`flow/eco.tcl`, shift round). Sign-off times them and passes. The fix is to move the case to the scan flops in the flow's shift sessions (`flow/repair_hold.tcl`, `flow/eco.tcl`), which reruns the flow from the hold stages and was not done for this release.
 - The placement estimate of clock wires is what lost the most between the tree and the routed block (the latest `clk_core` sinks moved 30 ps later); the signal wire RC of the platform matches the extraction within 4.5 ps on average (`make calibrate`, R05 record section 8). The clock ECO round mends the tree after routing rather than at the tree stage.
 - Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 9,380 um on M2 and M3 (clock routing picture of R07, `runs/r07_clock_route.png`).
 - The three earliest `clk_core` sinks (216 to 222 ps) hang directly on level-5 buffers of the pack and transcoder branches.
 - Two mutants change no output and no test can catch them; both are listed with their reason in the specification, Table 12. The A1 latency is measured by a probe outside the bench (`tests/latency/`), since the bench also runs on netlists.
 - Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set, which the specification now states (section 6.1) and the model does not cover. The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
-- The Liberty models take each clock-to-output arc from the late arrival, so hold at the top on the block's outputs is optimistic by about 25 ps at SS and 13 ps at FF, and the models are nominal, so input setup and hold at the top miss the 5% derates (up to 31 ps at SS). The integration notes give both margins.
+- The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
+- The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
 - The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.6 MB (13.0 MB compressed), its checksum is in the release notes.
 - The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile when the 5% derate is taken as one sigma (82.9 ps), and meets it when taken as three sigma (71.7 ps); the kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
@@ -71,7 +71,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `config.mk` and the margins in `place.mk` and `repair.mk` |
 | `scripts/` | report, check and picture scripts |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `views/` | hand-off views (LEF, Liberty at SS, TT and FF, SDC, scan description), generated by `make views_commit` |
+| `views/` | hand-off views (LEF, early and late Liberty at SS, TT and FF, SDC, scan description), generated by `make views_commit` |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -90,6 +90,6 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
 | `make signoff` | the whole flow, the whole sign-off run and the project's own checks (clock and trunk reports, trunk Monte Carlo, floorplan, scan report and simulations, views check and its failing cases) |
 | `make views`, `make views_check`, `make views_commit` | hand-off views, the model against the flat block, and the copies in `views/` |
 | `make pictures`, `make calibrate` | layout pictures; placement wire RC against the routed extraction |
-| `make bench_seeds`, `make shift_probe` | every bench run at the default seed and 24 others; scan input hold paths in the flow's own shift session, with the clock gates' SE held and free |
+| `make bench_seeds`, `make shift_probe` | every bench run at the default seed and 24 others; scan input hold paths and the number of hold checks in a shift session, with the shift SDC as it stands and as the flow's shift sessions read it |
 
 Stages keep their databases under `build/imp_mapper/STAGE/`, and each stage starts from the one before it. A stage is redone when the content of its inputs changes.
