@@ -67,16 +67,17 @@ TT and FF, and the latest arrival at SS, which the specification limits to
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
    Clock        Side   Layer Period     Mean arrival, SS (ps) Min to max arrival, TT (ps) Min to max arrival, FF (ps) Latest arrival, SS (ps)
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
-   ``clk_core`` north  M5    914.286    255.1                 153.1 to 221.1              125.9 to 181.0              306.9
-   ``clk_rx``   west   M4    1279.87    164.0                 102.5 to 170.0              84.9 to 146.5               220.3
-   ``clk_fab``  south  M5    2000       68.2                  44.8 to 53.3                36.4 to 43.7                77.1
+   ``clk_core`` north  M5    914.286    257.6                 145.0 to 238.1              119.4 to 194.9              315.1
+   ``clk_rx``   west   M4    1279.87    160.6                 95.1 to 174.3               78.6 to 149.9               216.2
+   ``clk_fab``  south  M5    2000       68.4                  42.5 to 55.3                34.4 to 45.3                76.5
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
 
-The SS figures come from the clock report of the routed block of run R07
+The SS figures come from the clock report of the routed block of run R10
 (``make clock_reports_final``), which reads the extracted SS parasitics. The
-TT and FF figures come from the clock-tree-path arcs of the block's timing
-models of the same block (``imp_mapper_tt.lib``, ``imp_mapper_ff.lib``), min
-and max, rise and fall together; the models are nominal, without derates. The
+TT and FF figures come from the clock-tree-path arcs of the timing models of
+the same block (``imp_mapper_tt_late.lib``, ``imp_mapper_ff_late.lib``), min
+and max, rise and fall together. The arcs carry the block's 5% derate, the
+min arc on the early arrival and the max arc on the late one. The
 SRAM clock pins count as sinks of ``clk_core`` and ``clk_rx``. The clock
 pins are modelled as driven by BUFx8_ASAP7_75t_L, and the hand-off timing
 models are written without that driver, so the top's own driver applies.
@@ -98,7 +99,7 @@ path between them, since every crossing is inside the block (section 8).
 ---------------------------------
 
 The trunk and the buffer trees below it were also judged statistically, with
-``make trunk_mc`` on the routed block of run R07. Every cell and wire delay
+``make trunk_mc`` on the routed block of run R10. Every cell and wire delay
 on a ``clk_core`` sink's path, from the extracted SS timing, is drawn as a
 normal variable about its nominal value, and a stage that several sinks
 share is drawn once for all of them. This is the model of "Statistical Skew
@@ -119,23 +120,26 @@ reference that was read carries no title. Table 4a gives the figures from
    Figure                        Nominal  Mean, 5%       99.7%, 5%      Target
                                           (99.7%, 1.67%)
    ============================= ======== ============== ============== ======
-   Skew, all 7,046 sinks         67.0     69.5 (71.7)    82.9           80
-   Skew, trunk taps alone        26.8     26.8 (29.7)    35.5           80
-   Tap delay, adapt              71.3     71.3 (73.1)    76.6           120
-   Tap delay, xcode              77.0     77.0 (79.0)    82.8           120
-   Tap delay, pack               80.0     80.0 (82.0)    86.0           120
+   Skew, all 7,046 sinks         75.8     77.4 (80.9)    91.4           80
+   Skew, trunk taps alone        24.8     24.8 (27.7)    33.6           80
+   Tap delay, adapt              70.8     70.8 (72.8)    76.6           120
+   Tap delay, xcode              76.3     76.3 (78.2)    82.1           120
+   Tap delay, pack               80.9     80.9 (82.9)    86.8           120
    Tap delay, ctrl               65.7     65.7 (67.5)    71.2           120
    ============================= ======== ============== ============== ======
 
 The taps stay far inside 120 ps at either sigma. The skew over all sinks
-meets 80 ps at the three-sigma reading of the derate (71.7 ps) and exceeds it
-at the one-sigma reading (82.9 ps). Below the taps, the regional gates and
-the buffer trees add 47.4 ps to the 99.7% skew, against 40.2 ps nominal, so
-the four gates with a tree each take it from 35.5 ps at the taps alone to
-82.9 ps. Varied one part at a time, the trunk gives 32.4% of the skew's
-variance, the four gates 9.9% and the buffer trees 57.6%. Taking every path
-as independent, as a model without shared stages would, raises the 99.7%
-skew from 82.9 to 86.1 ps. The analysis is an estimate beside the clock
+exceeds 80 ps at its 99.7% quantile at both readings of the derate, 80.9 ps
+at three sigma and 91.4 ps at one sigma. The nominal skew rose from 67.0 ps
+on the block of release 1.0 to 75.8 ps, as the latest sinks
+(``u_idle_adapt.decided_lanes`` on the adapt branch) arrive 7.8 ps later than
+that block's latest pin. Below the taps, the regional gates and the buffer
+trees add 57.8 ps to the 99.7% skew, against 51.0 ps nominal, so the four
+gates with a tree each take it from 33.6 ps at the taps alone to 91.4 ps.
+Varied one part at a time, the trunk gives 31.1% of the skew's variance, the
+four gates 10.4% and the buffer trees 58.6%. Taking every path as
+independent, as a model without shared stages would, raises the 99.7% skew
+from 91.4 to 95.4 ps. The analysis is an estimate beside the clock
 report and not a sign-off check.
 
 4 Port budgets
@@ -214,7 +218,7 @@ Table 6 gives the supply connection that the sign-off run assumes.
    Feed points                       every M8 and M7 crossing of the same net: 119 for VDD,
                                      102 for VSS
    Static drop budget                3% per rail (19 mV at 0.63 V), from the feed points
-   Static drop measured              1.49% VDD (10.4 mV worst), 1.41% VSS (9.9 mV), run R08
+   Static drop measured              1.49% VDD (10.4 mV worst), 1.41% VSS (9.9 mV), run R10
    ================================= ==========================================================
 
 The feed points are generated from the routed DEF by
@@ -340,7 +344,7 @@ pins. Every other port is read or driven on one clock only (Table 5).
 
 Table 10 gives the power of the routed block at TT over the testbench's
 sustained workload, with the client at line rate and grants in 72% of core
-cycles, from sign-off run R08. The SRAM figures rest on the macro's
+cycles, from sign-off run R10. The SRAM figures rest on the macro's
 typical-only model with a fixed 1.5 mW each, so they are estimates.
 
 .. table:: Table 10. Power at TT, sustained workload
@@ -348,7 +352,7 @@ typical-only model with a fixed 1.5 mW each, so they are estimates.
    ================================================ =============================================================
    Item                                             Power (mW)
    ================================================ =============================================================
-   Block total                                      86.7 (73.2 from the instances' views, 13.5 from the limits)
+   Block total                                      86.6 (73.1 from the instances' views, 13.5 from the limits)
    Nine SRAMs together                              52.7 (39.2 from the view, 13.5 from the limits)
    ``u_block_buffer.g_lane[0].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.g_lane[1].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
@@ -359,7 +363,7 @@ typical-only model with a fixed 1.5 mW each, so they are estimates.
    ``u_block_buffer.g_lane[6].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.g_lane[7].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.u_sram_tags.u_macro``           5.85 (4.35 from the view, 1.5 from the limits)
-   Four copies                                      346.7 (4 x 86.7)
+   Four copies                                      346.5 (4 x 86.6)
    ================================================ =============================================================
 
 10 Spare cells
@@ -507,7 +511,23 @@ arcs are compared with the flat arrivals. The figures must agree within 1% of
 the clock's period or 5 ps, whichever is larger. Table 14 gives the largest
 differences on the released block.
 
-FIGURES_TABLE_14
+.. table:: Table 14. Largest differences of the models from the flat block, run R10, ps
+
+   ====== ============ ========== ========== ========== ================ =========
+   Corner Input setup  Input hold Output max Output min Clock insertion  Tolerance
+                                                        min / max
+   ====== ============ ========== ========== ========== ================ =========
+   SS     +5.0         -5.2       -1.6       +3.5       +5.0 / +5.3      9.1, 12.8
+   TT     +3.5         -3.6       -1.5       +2.5       +3.5 / +3.7      9.1, 12.8
+   FF     +2.5         -2.6       -1.3       +2.1       +2.5 / +2.7      9.1, 12.8
+   ====== ============ ========== ========== ========== ================ =========
+
+A difference is the model's slack less the flat block's, or the model's
+arrival less the flat one. The tolerance is 9.1 ps for ``clk_core`` ports
+and 12.8 ps for ``clk_rx`` ports. The largest input differences lie on
+``rx_data`` and the clock insertion's on ``clk_rx``. A planted case whose
+early model takes its clock-to-output arcs from the late arrival fails the
+check on all 548 output min arcs.
 
 13 Known weaknesses
 ===================
@@ -515,18 +535,10 @@ FIGURES_TABLE_14
 The block is signed off. The README keeps the full list of weaknesses. Those
 that concern the top are these.
 
-- Each timing model takes its clock-to-output arcs from the late arrival, so
-  an output's early arrival in the model is later than on the flat block, by
-  up to 24.8 ps at SS, 16.9 ps at TT and 12.7 ps at FF (``odu_data``, views
-  check on the R07 block). The top must leave that margin on hold at the
-  partners of the outputs, or time the outputs on the flat netlist.
-- The models are nominal, while the block was closed with 5% OCV. At SS the
-  derated input setup and hold of the flat block are up to 31.0 ps and
-  19.4 ps tighter than the model's nominal figures (``odu_grant``).
-- Hold in scan shift is met in the sign-off run, with a delay cell after
-  every chain head's input buffer put in by rule. The flow's own shift
-  sessions do not time the registers behind the regional gates, so they did
-  not repair those paths themselves.
+- The models' setup and hold checks are scalar, taken at the input slews
+  that the constraints' drivers give (BUFx4f_ASAP7_75t_L on data inputs,
+  BUFx8_ASAP7_75t_L on clock pins), and their output arcs follow the load
+  alone. A top whose drivers give other slews gets the block's figures.
 - Each regional gate's enable passes one inverter after its flop, since the
   scan flops have only an inverted output. This costs enable slack inside the
   block and nothing at the boundary.

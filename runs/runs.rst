@@ -34,6 +34,9 @@ run did not reach.
    R09   582a493    release        +7.7     0          +9.9     0          0        10,664       r07_release.rst
                     commit,
                     SIGNOFF PASS
+   R10   b6882d5    rebuild from   +8.9     0          +9.5     0          0        10,615       r10_release_1_1.rst
+                    shift hold,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it.

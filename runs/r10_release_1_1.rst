@@ -1,0 +1,210 @@
+.. ============================================================================
+.. r10_release_1_1.rst : release 1.1 rebuild, shift hold and timing models
+.. ============================================================================
+
+======================================
+R10 Release 1.1 rebuild
+======================================
+
+1 Runs
+======
+
+R10 rebuilt the block of R07 from the first stage that changed, with the
+flow of commit 9ae3194 on the frozen RTL and outline. The stages up to the
+setup repair on the tree were kept from R07. The func hold stage ran again
+because its script changed, and gave the same database, byte for byte. The
+shift hold stage, routing, the five ECO rounds, the views and the GDS were
+made anew. Detailed routing took 52 minutes and the ECO rounds 100 minutes,
+with the extractions between them. The views were written with the model
+writer of commit 8a0c0f0, and commit b6882d5 holds them. The flow and view
+files of 9ae3194 and 8a0c0f0 equal those of b6882d5.
+The whole sign-off command ran with ``--release`` on commit b6882d5, and
+beside it a second run with ``--record`` wrote the new record
+(``runs/signoff.csv``), since the command takes the two flags only in runs
+of their own. The project's own checks ran on the same block.
+
+R10 took 37 minutes beside the record run and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 5 s
+   PASS  slack        36 of 36 items passed, 858 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS imp_mapper: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record run ended SIGNOFF PASS with 29 passed and wrote
+``runs/signoff.csv`` 20 seconds before the release run's record check read
+it, so that check compared R10's figures with themselves. Against R07's
+record, which the new one replaces, the changed figures are these:
+
+.. code-block:: text
+
+   -imp_mapper,cell_area_um2,8439.22       +imp_mapper,cell_area_um2,8388.71
+   -imp_mapper,hold_slack_ns,0.00989       +imp_mapper,hold_slack_ns,0.009477
+   -imp_mapper,power_mw,86.6865            +imp_mapper,power_mw,86.6358
+   -imp_mapper,setup_slack_ns,0.007714     +imp_mapper,setup_slack_ns,0.008927
+   -imp_mapper,wire_length_um,383988       +imp_mapper,wire_length_um,385421
+
+Each lies within the record's 2% (2% of the period for a slack).
+
+The ECO rounds' own timing summaries, in ps:
+
+==================== ========= ======== ======== ============================================
+Round                Setup SS  Hold SS  Hold FF  Note
+==================== ========= ======== ======== ============================================
+routed, Vt swaps     +8.9      -24.5    -46.0    2,540 cells to SLVT (R07: 2,794; -17.3, -44.7)
+clock                +8.9      -6.9     -28.2    R07: +1.9, -22.2
+func                 +8.9      +23.3    +9.5     291 endpoints, 293 hold buffers
+shift                --        +27.6    --       SS alone, +2.1 before, 3 hold buffers
+Vt swaps             +8.9      +27.6    +9.5     no swap needed
+==================== ========= ======== ======== ============================================
+
+2 Shift hold from the flow's own analysis
+=========================================
+
+The shift SDC holds ``scan_en`` at 1 on its port. OpenSTA carries the case
+to the SE pins of the four regional gates (ICGx2_ASAP7_75t_L), and there the
+condition on the cell's falling arc, ``(ENA) + (!ENA * SE)``, disables the
+default arc that passes the rising clock edge. Every register behind the
+gates lost its clock in the flow's shift sessions, and with it every scan
+input whose chain starts there. Sign-off corrects the cell's model in its own
+copy and timed those paths all along.
+
+The flow's shift sessions (``flow/repair_hold.tcl``, ``flow/eco.tcl``) now
+read a copy of the shift SDC in which the case stands on the scan loads of
+``scan_en`` instead, the SE pins of the 8,897 scan flops and the B pins of the
+16 scan output gates, with the gates' SE pins free (``flow/shift_case.tcl``).
+The copy is made before the SDC is read, so that the port budgets' reference
+registers are chosen among all registers, as sign-off chooses them. The
+hand-off shift SDC is the same copy. The delay cells that the shift ECO round
+put after every chain head by rule are gone.
+
+With the gated registers timed, the shift hold repair before routing found
+2,250 endpoints short of its 15 ps margin and put in 2,186 buffers, against
+756 and 749 in R07. From the same database at a 12 ps margin it found 15, so
+2,235 endpoints lay between 12 and 15 ps, where the func round's 12 ps margin
+leaves the paths that both modes time. The shift round now takes the func
+round's 12 ps (``flow/repair.mk``) and put in 18 buffers. The routed block's shift ECO round keeps its 25 ps at SS for the
+scan inputs. It now sees them: hold read +2.1 ps at SS before the round, and
+it put in 3 buffers.
+
+``make shift_probe`` times the scan inputs at SS in a session of its own,
+once with the shift SDC as it stands and once with the flow's copy:
+
+.. code-block:: text
+
+   Shift SDC as it stands: case 1 on the scan_en port
+   port         clock    paths   hold ps  chain head
+   scan_in[15]  clk_core     0         -  u_idle_adapt.buffer_lanes\[134\]$_SDFF_PP0_
+   scan_in[9]   clk_rx       1     133.4  u_block_buffer.drop_gray\[3\]$_SDFF_PN0_
+   ...
+   hold endpoints timed at SS: 5040 of 19976 endpoints
+
+   Flow's shift sessions: case 1 on the scan flops' SE pins and the scan output gates
+   port         clock    paths   hold ps  chain head
+   scan_in[15]  clk_core     1      43.5  u_idle_adapt.buffer_lanes\[134\]$_SDFF_PP0_
+   scan_in[2]   clk_core     1      32.7  u_packer.slot\[188\]$_SDFFE_PP0P_
+   ...
+   hold endpoints timed at SS: 19031 of 20049 endpoints
+
+With the case on the port, 12 of the 16 scan inputs have no hold path; with
+the flow's copy all 16 have one, at 32.7 to 133.4 ps at SS. The sign-off
+run's shift session at SS wrote 19,031 hold slacks (18,467 on registers and
+macros, 564 on outputs), the number that the flow's sessions now time. The
+same probe on R07's block gave 5,040 with the case on the port.
+
+3 Timing models
+===============
+
+Each corner now has an early and a late model (``scripts/liberty_views.py``
+from ``flow/views_model.tcl``). Both carry the same setup and hold checks on
+the inputs and the same clock-tree-path arcs, and they differ in the outputs'
+clock-to-output arcs, from the early and from the late arrival. The block's
+derates are folded into every figure and its clock uncertainty is left out.
+OpenSTA drops a check that stands in one library of a min and max pair only,
+which a small test showed (STA-1111), so both models carry every check. The
+output arcs are tables over seven loads from 1.25 to 80 fF, and the SPEF is
+read again at each load, because a new port load is not seen in full until
+then (at 1.25 fF ``odu_data[5]`` read the 10 fF arrival without it).
+
+The views check now judges all four figures at each corner, derated flat
+against the model, with a derate of 1.0 on the model's cell so that the
+top's derate does not fall on the block's arcs a second time. A planted
+case, whose early model takes its clock-to-output arcs from the late
+arrival, fails on all 548 output min arcs (+62.6 ps worst on the R07 block),
+and its report says in its first and last lines that it is a planted case.
+
+On the block of R10 the check passes at SS, TT and FF with 0 misses:
+
+.. code-block:: text
+
+   ss: derated port slacks of the model against the flat netlist, ps
+   figure         ports  unread    mean   worst  worst port             tolerance  over  missing
+   input setup      582      11     4.6     5.0  rx_data[9]                  12.8     0        0
+   input hold       582      11    -4.7    -5.2  rx_data[9]                  12.8     0        0
+   output max       548       0    -1.6    -1.6  odu_data[267]                9.1     0        0
+   output min       548       0     3.3     3.5  odu_data[70]                 9.1     0        0
+   check_liberty_model: 0 misses
+
+The same check on R07's block compared its nominal models with derated flat
+timing: input setup 31.0 ps and hold 19.4 ps apart at SS (``odu_grant``),
+output min 23.5 ps, which that check left unjudged. The new models on R07's
+block were within 5.5 ps.
+
+4 Before and after
+==================
+
+Table 1 compares R10 with R07, whose sign-off figures are those of R08 and
+R09. Slack is in ps.
+
+.. table:: Table 1. R07 against R10
+
+   ============================================== ======================== ========================
+   Figure                                         R07                      R10
+   ============================================== ======================== ========================
+   Shift hold checks timed by the flow, SS        5,040                    19,031
+   Shift hold checks timed by sign-off, SS        19,031                   19,031
+   Scan inputs with a hold path in the flow       4 of 16                  16 of 16
+   Cells from shift hold repair, before routing   749                      18
+   Cells in the shift ECO round                   16 by rule, 0 by repair  3 by repair
+   Hold, func, SS / TT / FF                       +27.8 / +15.6 / +9.9     +27.6 / +15.8 / +9.5
+   Hold, shift, SS / TT / FF                      +27.8 / +15.6 / +9.9     +27.6 / +15.8 / +9.5
+   Hold at the scan inputs, SS / TT / FF          +49.0 / +29.8 / +18.9    +32.7 / +21.5 / +12.7
+   Setup, func, SS                                +7.7                     +8.9
+   Vt swaps, first and last round                 2,794 and 0              2,540 and 0
+   SLVT instances                                 6,879                    6,347
+   ``clk_core`` insertion and skew, SS            306.9 and 67.0           315.1 and 75.8
+   ``clk_rx`` insertion and skew, SS              220.3 and 58.7           216.2 and 57.6
+   Views check, largest max difference, SS        +31.0 (input setup)      +5.0 (input setup)
+   Views check, largest min difference, SS        +23.5 (output min,       -5.2 (input hold)
+                                                  not judged)
+   Cell area (sign-off), um2                      8,439.2                  8,388.7
+   Power at TT, mW                                86.7                     86.6
+   ============================================== ======================== ========================
+
+R07's shift and scan-input figures are those of its sign-off runs (R08,
+R09), and its views figures compare the nominal models of release 1.0 with
+the derated flat block. At TT and FF the views check's largest differences
+on R10 are 3.6 and 2.6 ps. The scan inputs keep less hold margin than in
+R07 because the repair now adds what its analysis asks for, where a delay
+cell stood by rule. The ``clk_core`` skew rose by 8.8 ps: the latest sinks
+are now ``u_idle_adapt.decided_lanes`` on the adapt branch at 291.6 ps,
+7.8 ps after R07's latest pin, and the earliest moved 0.9 ps earlier. The
+cause in the routed tree was not traced.
+
+5 Not run or open
+=================
+
+- The clean-checkout reproduction of release 1.1 (``make signoff
+  SIGNOFF_FLAGS=--release`` in a fresh clone) was not run: R10 ended too
+  late in the session for its four hours.
+- The trunk Monte Carlo on R10's block puts the 99.7% skew over 80 ps at
+  both readings of the derate (91.4 and 80.9 ps), against 82.9 and 71.7 ps
+  on R07's block; the nominal skew meets 80 ps at 75.8 ps.
+- ``flow/repair_hold.tcl`` and ``flow/eco.tcl`` read the shift SDC with the
+  same six lines (``duplicates``). Folding them into
+  ``flow/shift_case.tcl`` reruns the flow from the hold stages and was left.
+- The first model runs on R07's block stopped twice at once with
+  ``invalid command name "striing"``, a word in none of the files; the same
+  files then ran cleanly every time, R10's three corners included. The cause
+  is not known.

@@ -4,34 +4,34 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, runs R05 and R07](runs/r05_placed.png)
 
-The block is **signed off** by the sign-off command. Release 1.0 is built by `make signoff` from a clean checkout: run R07 rebuilt the block from synthesis with the flow of commit 4b92b33 (RTL frozen at 0d5122f) and ended SIGNOFF PASS with `--release`, 29 checks passed, its figures within 2% of the R06 record. Runs R08 and R09, the whole sign-off command with `--release` on the block of R07, at commit 3525845 and at the release commit 582a493, ended SIGNOFF PASS as well, and CI passed on 582a493. The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). The table gives each target against the figure measured, with the run that gave it.
+The block is **signed off** by the sign-off command. Release 1.1 gives the top timing models with min and max arcs and the block's derates, and its flow's shift hold repair works from its own analysis of every scan path. Run R10 rebuilt the block of release 1.0 from the shift hold stage with the flow of commit 9ae3194 (RTL frozen at 0d5122f, outline unchanged), and the whole sign-off command with `--release` on commit b6882d5, which holds R10's views, ended SIGNOFF PASS, 30 checks passed. Its record check read the record that a `--record` run beside it had written a moment before; against the R07 record every main figure lies within 2% (cell area -0.6%, wire length +0.4%, power -0.1%, slacks within 1.2 ps). The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). Release 1.0 (commit 582a493, runs R07 to R09) was built by `make signoff` from a clean checkout; for release 1.1 that reproduction has not been run yet. The table gives each target against the figure measured, with the run that gave it.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput `blocks_per_cycle` | at least 5.71 | 5.7151 | R08, bench `workload` | met |
-| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12; 29 of 30 and 19 of 20; 99.1% lines, 98.8% branches | R08 | met |
-| Bench runs at 25 seeds | all pass | 300 of 300 | `make bench_seeds`, CI of the release commit | met |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | R08 | met |
-| Setup, func, SS / TT / FF | at least 0 | +7.7 / +150.7 / +194.7 ps | R08 | met |
-| Hold, func, SS / TT / FF | at least 0 | +27.8 / +15.6 / +9.9 ps | R08 | met |
-| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +27.8 / +15.6 / +9.9 ps | R08 | met |
-| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner | R08 | met |
-| `clk_core` insertion and skew at SS | at most 350 ps and 80 ps | 306.9 ps and 67.0 ps (derated skew 108.2 ps) | R07 block, own clock report | met |
-| `clk_rx` insertion and skew at SS | at most 350 ps and 80 ps | 220.3 ps and 58.7 ps (derated skew 86.1 ps) | R07 block, own clock report | met |
-| Regional gates | four single gates, tap at most 120 ps | four, taps 71.9 to 87.1 ps | R07 block, trunk report | met |
-| Gate enables | setup met in both modes | 349 to 556 ps in func, over 9.4 ns in shift | R07 block, trunk report | met |
-| Gated `clk_core` flops | at least 90% | 95.0% (6,686 of 7,037) | R07 block, trunk report | met |
-| SLVT share | at most 25% of instances | 4.6% with fill and decap (6,879 of 149,508), 5.0% without (3,114 of 61,733) | R07 block | met |
-| Port registers | within 5% of the period of the mean arrival | within 18.7 ps (`clk_core`), 30.3 ps (`clk_rx`) | R07 block, own clock report | met |
+| Throughput `blocks_per_cycle` | at least 5.71 | 5.7151 | R10, bench `workload` | met |
+| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12; 29 of 30 and 19 of 20; 99.1% lines, 98.8% branches | R10 | met |
+| Bench runs at 25 seeds | all pass | 300 of 300 | `make bench_seeds`, CI of a5cef88 | met |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | R10 | met |
+| Setup, func, SS / TT / FF | at least 0 | +8.9 / +158.1 / +197.1 ps | R10 | met |
+| Hold, func, SS / TT / FF | at least 0 | +27.6 / +15.8 / +9.5 ps | R10 | met |
+| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +27.6 / +15.8 / +9.5 ps, at the scan inputs +32.7 / +21.5 / +12.7 ps | R10 | met |
+| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner | R10 | met |
+| `clk_core` insertion and skew at SS | at most 350 ps and 80 ps | 315.1 ps and 75.8 ps (derated skew 117.3 ps) | R10 block, own clock report | met |
+| `clk_rx` insertion and skew at SS | at most 350 ps and 80 ps | 216.2 ps and 57.6 ps (derated skew 85.0 ps) | R10 block, own clock report | met |
+| Regional gates | four single gates, tap at most 120 ps | four, taps 71.9 to 87.9 ps | R10 block, trunk report | met |
+| Gate enables | setup met in both modes | 322.6 to 557.4 ps in func, over 9.4 ns in shift | R10 block, trunk report | met |
+| Gated `clk_core` flops | at least 90% | 95.0% (6,686 of 7,037) | R10 block, trunk report | met |
+| SLVT share | at most 25% of instances | 4.3% with fill and decap (6,347 of 148,973), 4.7% without (2,859 of 61,035) | R10 block | met |
+| Port registers | within 5% of the period of the mean arrival | within 18.5 ps (`clk_core`), 31.0 ps (`clk_rx`) | R10 block, own clock report | met |
 | Scan chains | 16 within 5%, `clk_rx` on own chains | 16, 551 to 577 (4.7%), 3 `clk_rx` chains | R07 flow, scan report | met |
-| Die area | at most 22,478 um2 | 22,478 um2 (188.352 x 119.340 um) | R08, goal | met |
-| Utilization | 48% at the floorplan | 47% placed, 50.4% routed (10,664 um2 of 21,167) | R08 | met |
-| Static IR drop | at most 3% per rail | 1.49% VDD, 1.41% VSS, fed at assumed M8 crossings | R08 | met |
-| DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R08 | met |
+| Die area | at most 22,478 um2 | 22,478 um2 (188.352 x 119.340 um) | R10, goal | met |
+| Utilization | 48% at the floorplan | 47% placed, 50.1% routed (10,615 um2 of 21,167) | R10 | met |
+| Static IR drop | at most 3% per rail | 1.49% VDD, 1.41% VSS, fed at assumed M8 crossings | R10 | met |
+| DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R10 | met |
 | Spare cells | clusters over datapath and control | 12 clusters, 120 cells, listed in the integration notes | R07 flow | met |
-| Power, workload at TT | none | 86.7 mW, of which the nine SRAMs 39.2 mW from their view plus 1.5 mW each from the limits | R08 | figure |
+| Power, workload at TT | none | 86.6 mW, of which the nine SRAMs 39.2 mW from their view plus 1.5 mW each from the limits | R10 | figure |
 
-The sign-off figures above come from run R08 and equal those of R07 and R09, and the others from the project's own reports on the block of R07. The record is `runs/r07_release.rst`, and `runs/runs.rst` lists every run.
+The sign-off figures above come from run R10, and the others from the project's own reports on the block of R10. Its record is `runs/r10_release_1_1.rst`, and `runs/runs.rst` lists every run. The timing models against the flat block and the shift hold figures are in the record and the integration notes.
 
 ## Clock figures
 
@@ -55,7 +55,8 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
 - The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.6 MB (13.0 MB compressed), its checksum is in the release notes.
-- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile when the 5% derate is taken as one sigma (82.9 ps), and meets it when taken as three sigma (71.7 ps); the kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
+- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile at both readings of the derate on the block of R10: 91.4 ps with the 5% derate taken as one sigma and 80.9 ps at three sigma (R07's block: 82.9 and 71.7 ps). The nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin; the cause in the routed tree was not traced in this release. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
+- Release 1.1 has not yet been rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. R10 rebuilt it from the shift hold stage, on the databases of R07 before it, and the func hold stage gave R07's database byte for byte.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
 
 ## Layout of the repository
