@@ -59,6 +59,15 @@ shift                --        +27.6    --       SS alone, +2.1 before, 3 hold b
 Vt swaps             +8.9      +27.6    +9.5     no swap needed
 ==================== ========= ======== ======== ============================================
 
+Global routing ended without overflow, as in R07 (M2 48.3%, M3 36.0% of
+the tracks used), and detailed routing with 0 violations.
+
+.. image:: r10_clock_route.png
+   :width: 600
+
+The picture shows R10's routed clock nets over the worst layer's track use
+in 5 um tiles. The leaf nets still run 9,367 um on M2 and M3 (R07: 9,380).
+
 2 Shift hold from the flow's own analysis
 =========================================
 

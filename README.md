@@ -48,7 +48,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - Each regional gate's enable passes one inverter after its flop, since the scan flops have only an inverted output; the plan asks for wire alone. The enables' setup slack is 349 ps and more, over 10% of the period, so the inverter stays and is listed here.
 - OpenROAD's setup repair re-times the whole block after each move once the tree is built, about 5 s a move with the slow corner alone and no progress with both corners loaded. Setup is repaired on the tree with SS alone (capped at 300 iterations) and closed after routing by Vt swaps (`flow/eco_vt.tcl`, 2,794 cells).
 - The placement estimate of clock wires is what lost the most between the tree and the routed block (the latest `clk_core` sinks moved 30 ps later); the signal wire RC of the platform matches the extraction within 4.5 ps on average (`make calibrate`, R05 record section 8). The clock ECO round mends the tree after routing rather than at the tree stage.
-- Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 9,380 um on M2 and M3 (clock routing picture of R07, `runs/r07_clock_route.png`).
+- Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 9,367 um on M2 and M3 (clock routing picture of R10, `runs/r10_clock_route.png`).
 - The three earliest `clk_core` sinks (216 to 222 ps) hang directly on level-5 buffers of the pack and transcoder branches.
 - Two mutants change no output and no test can catch them; both are listed with their reason in the specification, Table 12. The A1 latency is measured by a probe outside the bench (`tests/latency/`), since the bench also runs on netlists.
 - Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set, which the specification now states (section 6.1) and the model does not cover. The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
