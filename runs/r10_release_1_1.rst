@@ -16,8 +16,11 @@ because its script changed, and gave the same database, byte for byte. The
 shift hold stage, routing, the five ECO rounds, the views and the GDS were
 made anew. Detailed routing took 52 minutes and the ECO rounds 100 minutes,
 with the extractions between them. The views were written with the model
-writer of commit 8a0c0f0, and commit b6882d5 holds them. The flow and view
-files of 9ae3194 and 8a0c0f0 equal those of b6882d5.
+writer of commit 8a0c0f0, and commit b6882d5 holds them. Between 9ae3194
+and b6882d5 only the model writer, the views check, their make rules and the
+CI test list changed, none of which the stages up to the views read, and
+the flow, constraint and script files of 8a0c0f0 equal those of b6882d5.
+
 The whole sign-off command ran with ``--release`` on commit b6882d5, and
 beside it a second run with ``--record`` wrote the new record
 (``runs/signoff.csv``), since the command takes the two flags only in runs
@@ -93,9 +96,10 @@ With the gated registers timed, the shift hold repair before routing found
 756 and 749 in R07. From the same database at a 12 ps margin it found 15, so
 2,235 endpoints lay between 12 and 15 ps, where the func round's 12 ps margin
 leaves the paths that both modes time. The shift round now takes the func
-round's 12 ps (``flow/repair.mk``) and put in 18 buffers. The routed block's shift ECO round keeps its 25 ps at SS for the
-scan inputs. It now sees them: hold read +2.1 ps at SS before the round, and
-it put in 3 buffers.
+round's 12 ps (``flow/repair.mk``) and put in 18 buffers. The routed
+block's shift ECO round keeps its 25 ps at SS for the scan inputs. It now
+sees them: hold read +2.1 ps at SS before the round, and it put in 3
+buffers.
 
 ``make shift_probe`` times the scan inputs at SS in a session of its own,
 once with the shift SDC as it stands and once with the flow's copy:
@@ -118,8 +122,8 @@ once with the shift SDC as it stands and once with the flow's copy:
 
 With the case on the port, 12 of the 16 scan inputs have no hold path; with
 the flow's copy all 16 have one, at 32.7 to 133.4 ps at SS. The sign-off
-run's shift session at SS wrote 19,031 hold slacks (18,467 on registers and
-macros, 564 on outputs), the number that the flow's sessions now time. The
+run R10's shift session at SS wrote 19,031 hold slacks (18,467 hold checks
+and 564 output holds), the number that the flow's sessions now time. The
 same probe on R07's block gave 5,040 with the case on the port.
 
 3 Timing models
@@ -140,8 +144,8 @@ The views check now judges all four figures at each corner, derated flat
 against the model, with a derate of 1.0 on the model's cell so that the
 top's derate does not fall on the block's arcs a second time. A planted
 case, whose early model takes its clock-to-output arcs from the late
-arrival, fails on all 548 output min arcs (+62.6 ps worst on the R07 block),
-and its report says in its first and last lines that it is a planted case.
+arrival, fails on all 548 output min arcs (+62.4 ps worst on R10's block,
++62.6 ps on R07's), and its report says in its first and last lines that it is a planted case.
 
 On the block of R10 the check passes at SS, TT and FF with 0 misses:
 
