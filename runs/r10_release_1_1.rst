@@ -202,8 +202,13 @@ on R10 are 3.6 and 2.6 ps. The scan inputs keep less hold margin than in
 R07 because the repair now adds what its analysis asks for, where a delay
 cell stood by rule. The ``clk_core`` skew rose by 8.8 ps: the latest sinks
 are now ``u_idle_adapt.decided_lanes`` on the adapt branch at 291.6 ps,
-7.8 ps after R07's latest pin, and the earliest moved 0.9 ps earlier. The
-cause in the routed tree was not traced.
+7.8 ps after R07's latest pin, and the earliest moved 0.9 ps earlier. On
+the path of ``u_idle_adapt.decided_lanes[128]`` (clock stage dumps of both
+blocks), the regional gate, its delay buffer and the ``gclk_adapt`` buffers
+of levels 2 and 3 are each 1.2 to 1.9 ps slower than in R07, and the wires
+after levels 0, 2 and 3 are 0.4 to 1.7 ps slower, 9.0 ps in all at the sink,
+so the routed upper nets of the adapt branch carry more load. Why the router made them longer
+was not traced.
 
 5 Not run or open
 =================
