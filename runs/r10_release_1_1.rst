@@ -26,6 +26,14 @@ beside it a second run with ``--record`` wrote the new record
 (``runs/signoff.csv``), since the command takes the two flags only in runs
 of their own. The project's own checks ran on the same block.
 
+R11 is the same command with ``--release`` on the release commit 31655c9,
+which adds the record of figures and the documents to b6882d5 and changes
+no flow, constraint or view file. It took 24 minutes, ended SIGNOFF PASS
+with 30 checks passed and the same figures, and its record check compared
+them with the new record, 16 of 16 within 2%. CI (``.ci/run`` in a fresh
+clone with an empty HOME) passed on 31655c9 in 29 minutes, run beside R11,
+and before that on a5cef88 in 34 minutes.
+
 R10 took 37 minutes beside the record run and ended:
 
 .. code-block:: text

@@ -37,6 +37,9 @@ run did not reach.
    R10   b6882d5    rebuild from   +8.9     0          +9.5     0          0        10,615       r10_release_1_1.rst
                     shift hold,
                     SIGNOFF PASS
+   R11   31655c9    release        +8.9     0          +9.5     0          0        10,615       r10_release_1_1.rst
+                    commit,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it.

@@ -4,13 +4,13 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, runs R05 and R07](runs/r05_placed.png)
 
-The block is **signed off** by the sign-off command. Release 1.1 gives the top timing models with min and max arcs and the block's derates, and its flow's shift hold repair works from its own analysis of every scan path. Run R10 rebuilt the block of release 1.0 from the shift hold stage with the flow of commit 9ae3194 (RTL frozen at 0d5122f, outline unchanged), and the whole sign-off command with `--release` on commit b6882d5, which holds R10's views, ended SIGNOFF PASS, 30 checks passed. Its record check read the record that a `--record` run beside it had written a moment before; against the R07 record every main figure lies within 2% (cell area -0.6%, wire length +0.4%, power -0.1%, slacks within 1.2 ps). The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). Release 1.0 (commit 582a493, runs R07 to R09) was built by `make signoff` from a clean checkout; for release 1.1 that reproduction has not been run yet. The table gives each target against the figure measured, with the run that gave it.
+The block is **signed off** by the sign-off command. Release 1.1 gives the top timing models with min and max arcs and the block's derates, and its flow's shift hold repair works from its own analysis of every scan path. Run R10 rebuilt the block of release 1.0 from the shift hold stage with the flow of commit 9ae3194 (RTL frozen at 0d5122f, outline unchanged), and the whole sign-off command with `--release` on commit b6882d5, which holds R10's views, ended SIGNOFF PASS, 30 checks passed. Its record check read the record that a `--record` run beside it had written a moment before; against the R07 record every main figure lies within 2% (cell area -0.6%, wire length +0.4%, power -0.1%, slacks within 1.2 ps). Run R11, the same command on the release commit 31655c9, ended SIGNOFF PASS with the same figures, its record check 16 of 16 within 2% of R10's record, and CI passed on 31655c9. The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). Release 1.0 (commit 582a493, runs R07 to R09) was built by `make signoff` from a clean checkout; for release 1.1 that reproduction has not been run yet. The table gives each target against the figure measured, with the run that gave it.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput `blocks_per_cycle` | at least 5.71 | 5.7151 | R10, bench `workload` | met |
 | Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12; 29 of 30 and 19 of 20; 99.1% lines, 98.8% branches | R10 | met |
-| Bench runs at 25 seeds | all pass | 300 of 300 | `make bench_seeds`, CI of a5cef88 | met |
+| Bench runs at 25 seeds | all pass | 300 of 300 | `make bench_seeds`, CI of the release commit 31655c9 | met |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | R10 | met |
 | Setup, func, SS / TT / FF | at least 0 | +8.9 / +158.1 / +197.1 ps | R10 | met |
 | Hold, func, SS / TT / FF | at least 0 | +27.6 / +15.8 / +9.5 ps | R10 | met |
