@@ -215,8 +215,45 @@ the path of ``u_idle_adapt.decided_lanes[128]`` (clock stage dumps of both
 blocks), the regional gate, its delay buffer and the ``gclk_adapt`` buffers
 of levels 2 and 3 are each 1.2 to 1.9 ps slower than in R07, and the wires
 after levels 0, 2 and 3 are 0.4 to 1.7 ps slower, 9.0 ps in all at the sink,
-so the routed upper nets of the adapt branch carry more load. Why the router made them longer
-was not traced.
+so the routed upper nets of the adapt branch carry more load.
+
+The cause was traced afterwards on the databases of both builds, from the
+routed wires, the global route guides and each build's SS SPEF (analysis
+scripts kept outside the repository, not committed). No cell of the branch
+moved and no fanout changed up to the clock ECO round. Three nets differ,
+as Table 2 shows.
+
+.. table:: Table 2. Upper nets of the adapt branch, R07 against R10
+
+   =========================== ====================== ======================
+   Net                         R07                    R10
+   =========================== ====================== ======================
+   ``clknet_2_1_0_gclk_adapt`` 43.4 um, 38.2 um on    82.2 um, 1.1 um on
+                               M2 to M4, 6.1 fF wire  M2 to M4, 14.7 fF wire
+   ``gclk_adapt``              9.7 um, 1.03 fF wire   same wire, 1.72 fF
+   ``clknet_3_2_0_gclk_adapt`` 66.1 um after the      59.7 um after the
+                               clock split (4 groups) clock split (3 groups)
+   =========================== ====================== ======================
+
+The level-2 net took the direct row through the channel between SRAM
+``lane[7]`` and the tags SRAM in R07, but on M2 to M4, below the M5 to M7
+that the flow gives clock nets. In R10 it keeps to M5 and M6 and detours
+north, since M6 on the direct row is already full. R07 therefore had the
+shorter net only because the global router broke the clock layer range
+there. The ``gclk_adapt`` wire is the same in both builds. In R10 a signal
+net runs 8.6 um beside it on the next M5 track (0.92 fF of coupling), where
+R07 routed that net on M3. The level-3 difference follows from the clock
+split of ``clknet_5_8__leaf``, whose route before the ECO was 125.9 um in
+R07 and 108.5 um in R10, so the split made other groups.
+
+A replay of the first ``global_route`` of ``flow/route_global.tcl`` on each
+build's shift hold database reproduced the stored guides of these nets.
+The difference is thus in the first global route, and the only input that
+differs there is the shift hold netlist (731 more delay cells in R07, none
+next to these nets). The change reaches the nets through the router's
+congestion settling over the whole block, and which cells tip it could not
+be decided. Each contribution was estimated by Elmore delay and the cell
+tables, not timed one by one in STA.
 
 5 Not run or open
 =================

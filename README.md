@@ -55,7 +55,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
 - The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.6 MB (13.0 MB compressed), its checksum is in the release notes.
-- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile at both readings of the derate on the block of R10: 91.4 ps with the 5% derate taken as one sigma and 80.9 ps at three sigma (R07's block: 82.9 and 71.7 ps). The nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin; the cause in the routed tree was not traced in this release. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
+- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile at both readings of the derate on the block of R10: 91.4 ps with the 5% derate taken as one sigma and 80.9 ps at three sigma (R07's block: 82.9 and 71.7 ps). The nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin. The cause is in the first global route (R10 record, section 4): the branch's level-2 net keeps to M5 and M6 and detours around a full M6 row (82.2 um against 43.4 um), where R07's route of it broke the clock layer range on M2 to M4, and a signal net now runs beside the gate's output on M5. Only the shift hold netlist differs ahead of that route, so the change comes from the router's congestion settling over the whole block. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
 - Release 1.1 has not yet been rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. R10 rebuilt it from the shift hold stage, on the databases of R07 before it, and the func hold stage gave R07's database byte for byte.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
 
