@@ -350,8 +350,12 @@ reset handshake that completes while the gate is closed by a stall (section
 5.3) leaves the packet state as it was. The stream then continues inside the
 cut packet, with no local fault word between the two clients' words, and no
 idle is deleted, inserted or reserved until the next terminate block. The
-reference model has no adaptation gate and clears the packet state whenever
-``rd_active`` falls, so it does not cover that case.
+reference model has no pipeline and takes a cycle in which staging has room
+for a transcoded word as a cycle with the gate open; it clears the packet
+state in those cycles while ``rd_active`` is 0, so a handshake that completes
+while staging is full keeps the packet state, as above. The model tests check
+both cases. The model's gate opens on staging room alone and not on the T2
+condition of the stall (section 8.1), so the two can differ by a cycle or two.
 
 6.2 Adjustment decision (A1)
 ----------------------------

@@ -374,8 +374,10 @@ class Mapper:
         self.buffer.append(checked)
 
     def set_rd_active(self, active):
+        """The reset handshake: a fall clears the buffer (the client side
+        clears its write pointer). The packet state is cleared in cycle(),
+        where the adaptation gate is open."""
         if self.rd_active and not active:
-            self.adapter.reset_packet_state()
             self.buffer.clear()
         self.rd_active = active
 
@@ -417,6 +419,12 @@ class Mapper:
                 self.rate.frame_start()
             result = (word, sof)
         if self.packer.room():
+            # Staging has room for a word: the adaptation gate is open. The
+            # packet state is cleared in every such cycle with rd_active 0, so
+            # a handshake that completes while staging is full (a stall)
+            # leaves it as it was (specification, section 6.1).
+            if not self.rd_active:
+                self.adapter.reset_packet_state()
             word = self._decide()
             if word is not None:
                 self.words_made += 1

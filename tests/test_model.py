@@ -228,6 +228,54 @@ def test_local_fault_when_not_reading():
     assert blocks and all(b == m.LF_BLOCK for b in blocks)
 
 
+def _stalled_inside_packet():
+    """A mapper whose staging is full (no grants) with a packet open."""
+    mapper = m.Mapper(2)
+    opening = m.packet_blocks(1500, 7)[:8]
+    assert m.is_start(opening[0]) and not any(m.is_term(b) for b in opening)
+    for _ in range(5):
+        mapper.client_word(opening)
+    for _ in range(6):
+        assert mapper.cycle(False) is None
+    assert not mapper.packer.room() and mapper.adapter.in_packet
+    return mapper
+
+
+def test_handshake_inside_stall_keeps_packet_state():
+    # Specification, section 6.1: a reset handshake that completes while the
+    # adaptation gate is closed by a stall leaves the packet state as it was.
+    mapper = _stalled_inside_packet()
+    mapper.set_rd_active(False)
+    for _ in range(8):
+        mapper.cycle(False)
+    mapper.set_rd_active(True)
+    assert mapper.adapter.in_packet
+    # The stream continues inside the cut packet: no idle of the next word is
+    # deleted, since none lies outside a packet.
+    mapper.client_word([m.IDLE_BLOCK] * 8)
+    deleted = mapper.counters["deleted"]
+    mapper.rate.requests = lambda fill: (False, True)
+    for _ in range(4):
+        mapper.cycle(True)
+    assert not mapper.buffer and mapper.counters["deleted"] == deleted
+    assert mapper.adapter.in_packet
+
+
+def test_handshake_with_gate_open_clears_packet_state():
+    mapper = _stalled_inside_packet()
+    mapper.set_rd_active(False)
+    for _ in range(3):          # grants free staging: the gate opens
+        mapper.cycle(True)
+    mapper.set_rd_active(True)
+    assert not mapper.adapter.in_packet
+    mapper.client_word([m.IDLE_BLOCK] * 8)
+    deleted = mapper.counters["deleted"]
+    mapper.rate.requests = lambda fill: (False, True)
+    for _ in range(4):
+        mapper.cycle(True)
+    assert not mapper.buffer and mapper.counters["deleted"] > deleted
+
+
 def test_underrun_appends_local_fault():
     packer = m.Packer()
     word, sof, underrun = packer.grant()

@@ -51,7 +51,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 9,367 um on M2 and M3 (clock routing picture of R10, `runs/r10_clock_route.png`).
 - The three earliest `clk_core` sinks (216 to 222 ps) hang directly on level-5 buffers of the pack and transcoder branches.
 - Two mutants change no output and no test can catch them; both are listed with their reason in the specification, Table 12. The A1 latency is measured by a probe outside the bench (`tests/latency/`), since the bench also runs on netlists.
-- Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set, which the specification now states (section 6.1) and the model does not cover. The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
+- Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set, which the specification now states (section 6.1); the model now keeps the packet state across a handshake that completes while staging is full and clears it in cycles with room for a word while `rd_active` is 0, and two model tests check both cases (each fails on the model without its half). The model's gate follows staging room alone, not the T2 condition of the stall, so its gate can differ from the block's by a cycle or two. The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
 - The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
 - The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.6 MB (13.0 MB compressed), its checksum is in the release notes.
