@@ -75,7 +75,12 @@ def main(def_path, gds_path):
     if errors:
         fail(f"{errors} cells are wrong")
 
-    merged.write(gds_path)
+    # No write time in the library and structure headers, so that the same
+    # block gives the same file and its checksum can be compared across builds
+    save = pya.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(gds_path, save)
     print(f"[INFO] wrote {gds_path}: {merged.cells()} cells")
 
 
