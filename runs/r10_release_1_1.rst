@@ -34,6 +34,12 @@ them with the new record, 16 of 16 within 2%. CI (``.ci/run`` in a fresh
 clone with an empty HOME) passed on 31655c9 in 29 minutes, run beside R11,
 and before that on a5cef88 in 34 minutes.
 
+R12 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit 31655c9 with an empty build folder: the whole flow from
+synthesis, the whole sign-off command and the project's own checks. It
+ended SIGNOFF PASS with R10's figures and gave every committed view byte
+for byte (section 6).
+
 R10 took 37 minutes beside the record run and ended:
 
 .. code-block:: text
@@ -258,9 +264,6 @@ tables, not timed one by one in STA.
 5 Not run or open
 =================
 
-- The clean-checkout reproduction of release 1.1 (``make signoff
-  SIGNOFF_FLAGS=--release`` in a fresh clone) was not run: R10 ended too
-  late in the session for its four hours.
 - The trunk Monte Carlo on R10's block puts the 99.7% skew over 80 ps at
   both readings of the derate (91.4 and 80.9 ps), against 82.9 and 71.7 ps
   on R07's block; the nominal skew meets 80 ps at 75.8 ps.
@@ -271,3 +274,120 @@ tables, not timed one by one in STA.
   ``invalid command name "striing"``, a word in none of the files; the same
   files then ran cleanly every time, R10's three corners included. The cause
   is not known.
+
+6 R12: release 1.1 from a clean checkout
+========================================
+
+R12 cloned the release commit 31655c9 into a new folder, linked its
+``build/`` to an empty folder, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` from 11:34 to 16:16 UTC on 2026-12-21, 4 hours
+42 minutes at the flow's fixed thread counts. Make ended with status 0. An
+earlier attempt of the same command had reached the ECO rounds when its
+machine was shut down; R12 started again from nothing on the new machine.
+
+The sign-off command ran for 27 minutes after the GDS and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 5 s
+   PASS  slack        36 of 36 items passed, 513 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_blocks_per_cycle=5.7151 synth_cells=59026 die_area_um2=22478
+     core_area_um2=21167 cell_area_um2=8388.7 wire_length_um=3.8542e+05
+     power_mw=86.636 period_ns=0.91429 setup_slack_ns=0.008927
+     hold_slack_ns=0.009477 timed_endpoints=38103 exceptions=33
+     excepted_endpoints=556 max_delays_ns=10.914
+   SIGNOFF PASS imp_mapper: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+(The figures line is wrapped here.) Every figure equals R10's record, and
+the record check found 16 of 16 within its tolerance. The lock check was
+not applicable in the clone, since the locked copy that it compares with
+lies beside the working checkout and not beside the new folder; run alone
+in the clone with that copy placed beside it (``--only lock``, its own
+``--out``), it passed 2 of 2. R10 and R11 passed it in their whole runs,
+which makes 30 checks there against 29 here.
+
+6.1 What the clean build gave
+-----------------------------
+
+- **Views.** The eleven views that ``views/`` commits, built anew in R12,
+  have the SHA-256 checksums of the release notes' table of views, every
+  one, as the ``rebuilt`` check also found.
+- **Own checks.** Every check of ``make signoff``'s own list passed, with
+  R10's figures: ``clk_core`` insertion 315.1 ps and skew 75.8 ps,
+  ``clk_rx`` 216.2 and 57.6 ps, port registers within 18.5 and 31.0 ps,
+  taps 71.9 to 87.9 ps, 95.0% of ``clk_core`` flops gated, SLVT 4.3% and
+  4.7%; trunk Monte Carlo 91.4 and 80.9 ps at its 99.7% quantile;
+  floorplan check 91 passed and 0 failed; scan report 16 chains of 551 to
+  577; shift simulation 16 chains passed, and its broken-chain case failed
+  as planted; four-state simulation passed, and its planted case failed;
+  views check 0 misses at SS, TT and FF, largest SS differences +5.0 ps
+  (input setup) and -5.2 ps (input hold), with its seven LEF cases, the
+  reordered chain and the two planted Liberty cases caught.
+- **Routing.** Detailed routing ended with 0 violations and 0 antenna
+  violations.
+- **GDS.** The GDS has R10's size, 85,415,794 bytes, and a different
+  checksum, since the writer of 31655c9 stores the write time in the
+  library and structure headers. With those date fields set to zero its
+  SHA-256 is ``ef09f1101064db39f20a9e7a24a1c881e0c8b7187741edd81fdf03794ff2cf65``.
+  The writer of commit 8b0bb10 stores no time: two writes of R12's final
+  DEF with it gave that same checksum. R10's GDS is not on this machine, so
+  its date-free checksum was not compared.
+- **Stage databases.** The earlier attempt had found its databases equal,
+  byte for byte, to R07's up to detailed placement, to R07's and R10's from
+  the tree to the func hold stage, and to R10's after the shift hold stage
+  and global routing; those comparisons were made on the machine that was
+  shut down, and only their checksums' first digits were kept. R12's shift
+  hold and global route databases begin with the same digits (8e86a2e8 and
+  d39254b9). Table 3 gives R12's checksums in full, for the next build to
+  compare with.
+
+.. table:: Table 3. SHA-256 of R12's stage databases
+
+   ================================ ================================================================
+   Database                         SHA-256
+   ================================ ================================================================
+   ``floorplan``                    726fb545eda9891cfa775ad8f97c6c9f51fdaaef1fcd7326eddfb4a40193dbd8
+   ``pdn``                          468c43cabdc20c472be200bcb1ba30fc554b9b8c946979db0ee8d2569a12e5f8
+   ``place_global``                 8815ef8ce10b86a64702de5b37f0676bc81ac1d93c73a8a0d5034a414a5dcfc1
+   ``scan``                         53d01ffd80031669fe1da9d246d88deede21dda6f06371c2b6c0dc6864d7e3ca
+   ``place_detail``                 5c75b71ffb8821abb3231095f6f00c61a46510dc8e316916234ff5d1ba1f1688
+   ``cts``                          f45efbc782843bceaf43616d61d58180f7ec524923ace40c17760104e3956872
+   ``repair_tree``                  aa2a56555834bb7d744e06ff5e1d0932ca79676ecdd3d4f0475a0073e97ed24d
+   ``hold_func``                    907584f516da006230941dea8b6fae97fadc659b0af17ca547669ed73667d5cc
+   ``hold_shift``                   8e86a2e8fad131ccf5381687c4c15c1075ca9c82095eece15d0af315b7532ea8
+   ``route_global``                 d39254b93a6bd0b966a5d8bd0a62c4d9859b7169fe4c866daed4c12bb24cd6c0
+   routed (``final/*.routed.odb``)  11cc7f9563609af46f0e05dbc2147e3eef0188ed37c0a547616eba34bf6c59d9
+   final, after the ECO rounds      98e3d8b11de30ef8f63fb509275ad8947e522057336c7b08767c6aca68a4ddaf
+   ================================ ================================================================
+
+6.2 Stage times
+---------------
+
+.. table:: Table 4. R12's stage times, in seconds
+
+   ===================================== ========
+   Stage                                 Time
+   ===================================== ========
+   Synthesis                             197
+   Floorplan, power grid                 94
+   Global placement, scan, detail        660
+   Tree                                  700
+   Setup repair on the tree              506
+   Hold, func and shift                  832
+   Global routing                        350
+   Detailed routing                      3,112
+   ECO rounds (Vt, clock, func, shift,   4,876
+   Vt)
+   Extractions between the rounds        1,405
+   Views, three corners, and GDS         1,622
+   Sign-off command                      1,617
+   Own checks                            806
+   ===================================== ========
+
+The earlier attempt, on the machine that was shut down, took 144 s for
+synthesis, 299 s for global placement, 528 s for the tree, 471 s for global
+routing and 3,284 s for detailed routing: stage by stage the two machines
+differ by -26% to +52%, with the same databases as far as they were
+compared.
+

@@ -40,6 +40,10 @@ run did not reach.
    R11   31655c9    release        +8.9     0          +9.5     0          0        10,615       r10_release_1_1.rst
                     commit,
                     SIGNOFF PASS
+   R12   31655c9    clean          +8.9     0          +9.5     0          0        10,615       r10_release_1_1.rst
+                    checkout,
+                    whole flow,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it.

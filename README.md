@@ -4,7 +4,7 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, runs R05 and R07](runs/r05_placed.png)
 
-The block is **signed off** by the sign-off command. Release 1.1 gives the top timing models with min and max arcs and the block's derates, and its flow's shift hold repair works from its own analysis of every scan path. Run R10 rebuilt the block of release 1.0 from the shift hold stage with the flow of commit 9ae3194 (RTL frozen at 0d5122f, outline unchanged), and the whole sign-off command with `--release` on commit b6882d5, which holds R10's views, ended SIGNOFF PASS, 30 checks passed. Its record check read the record that a `--record` run beside it had written a moment before; against the R07 record every main figure lies within 2% (cell area -0.6%, wire length +0.4%, power -0.1%, slacks within 1.2 ps). Run R11, the same command on the release commit 31655c9, ended SIGNOFF PASS with the same figures, its record check 16 of 16 within 2% of R10's record, and CI passed on 31655c9. The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). Release 1.0 (commit 582a493, runs R07 to R09) was built by `make signoff` from a clean checkout; for release 1.1 that reproduction has not been run yet. The table gives each target against the figure measured, with the run that gave it.
+The block is **signed off** by the sign-off command. Release 1.1 gives the top timing models with min and max arcs and the block's derates, and its flow's shift hold repair works from its own analysis of every scan path. Run R10 rebuilt the block of release 1.0 from the shift hold stage with the flow of commit 9ae3194 (RTL frozen at 0d5122f, outline unchanged), and the whole sign-off command with `--release` on commit b6882d5, which holds R10's views, ended SIGNOFF PASS, 30 checks passed. Its record check read the record that a `--record` run beside it had written a moment before; against the R07 record every main figure lies within 2% (cell area -0.6%, wire length +0.4%, power -0.1%, slacks within 1.2 ps). Run R11, the same command on the release commit 31655c9, ended SIGNOFF PASS with the same figures, its record check 16 of 16 within 2% of R10's record, and CI passed on 31655c9. The project's own checks pass on the same block (clock and trunk reports, floorplan, scan report, shift and four-state simulations, views check, each with its failing cases). Run R12, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 31655c9 with an empty build, rebuilt the whole block from synthesis in 4 h 42 min and ended SIGNOFF PASS with R10's figures (29 passed; the lock check, not applicable in that folder, passed alone there), every committed view byte for byte, and every own check passing (R10 record, section 6). Release 1.0 (commit 582a493, runs R07 to R09) was likewise built by `make signoff` from a clean checkout. The table gives each target against the figure measured, with the run that gave it.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,9 +54,8 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set, which the specification now states (section 6.1); the model now keeps the packet state across a handshake that completes while staging is full and clears it in cycles with room for a word while `rd_active` is 0, and two model tests check both cases (each fails on the model without its half). The model's gate follows staging room alone, not the T2 condition of the stall, so its gate can differ from the block's by a cycle or two. The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
 - The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
-- The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.6 MB (13.0 MB compressed), its checksum is in the release notes.
+- The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.4 MB (13.0 MB compressed). The GDS of release 1.1 holds its write time, so its checksum in the release notes cannot be reproduced; the GDS writer now writes no time, and the release notes give R12's checksum with the time left out.
 - The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile at both readings of the derate on the block of R10: 91.4 ps with the 5% derate taken as one sigma and 80.9 ps at three sigma (R07's block: 82.9 and 71.7 ps). The nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin. The cause is in the first global route (R10 record, section 4): the branch's level-2 net keeps to M5 and M6 and detours around a full M6 row (82.2 um against 43.4 um), where R07's route of it broke the clock layer range on M2 to M4, and a signal net now runs beside the gate's output on M5. Only the shift hold netlist differs ahead of that route, so the change comes from the router's congestion settling over the whole block. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
-- Release 1.1 has not yet been rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. R10 rebuilt it from the shift hold stage, on the databases of R07 before it, and the func hold stage gave R07's database byte for byte.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
 
 ## Layout of the repository
