@@ -51,15 +51,15 @@ run did not reach.
          70ca890    sign-off of
                     both
                     configurations
-   R15   cd289ba    routed, first  +15.9    0          -20.1    0          0        10,676       r15_release_1_3.rst
-                    Vt round;
-                    clock round
-                    stopped
-                    (DRT-1231)
+   R15   913ca0b,   closure from   +13.8    0          +5.8     0          0        10,699       r15_release_1_3.rst
+         982af27    empty build,
+                    release
+                    sign-off,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it. R13's global route ran
 incrementally on the six changed nets alone and reports no overflow figure.
-R15's slacks are the stage reports' after its first Vt round (SS setup, FF
-hold before the hold round), not the sign-off's; its DRC figure is the
-router's violation count.
+R15's figures are its fourth try's (``make closure`` on 913ca0b, sign-off on
+982af27, whose views it wrote); its first try stopped in the clock ECO
+round (record, section 5).
