@@ -4,54 +4,41 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, runs R05 and R07](runs/r05_placed.png)
 
-The block is **signed off at release 1.2** and **not signed off at release 1.3**, which is open. Release 1.3 mends five design bugs of release 1.2 in the RTL: the 256b/257b transcoder now keeps the first nibble of the first control block's type field, deletions wait for staging and for the deletions already in flight, `FILL_LOW` and `FILL_HIGH` are stored as at most 50, a `clk_rx` stop at a wrapped write pointer no longer replays words, and the snapshot and configuration handshakes hold their data through either domain's reset (release notes, section 1; specification, sections 5.3, 6.2, 6.4, 7.2 and 8.4). The RTL of release 1.3 is in `rtl/` with the bench, the model and the documents, and `make` builds it; each mend has a directed bench run that fails on release 1.2 (`make bench_directed`). Its layout, run R15, routed with no overflow, no router violation and no antenna, and its first Vt round after routing closed SS setup to +15.9 ps by the stage's own report; the next ECO round stopped in the router on a pin with no access point (DRT-1231), the ECO stage now routes such a pin's net again and retries; in the third try the clock round routed after one such retry and R15's later rounds were still running when this was written (`runs/r15_release_1_3.rst`). No sign-off run, own check, view or GDS exists yet for the release 1.3 block.
+The block is **signed off at release 1.3**. Release 1.3 mends five design bugs of release 1.2 in the RTL: the 256b/257b transcoder now keeps the first nibble of the first control block's type field, deletions wait for staging and for the deletions already in flight, `FILL_LOW` and `FILL_HIGH` are stored as at most 50, a `clk_rx` stop at a wrapped write pointer no longer replays words, and the snapshot and configuration handshakes hold their data through either domain's reset (release notes, section 1; specification, sections 5.3, 6.2, 6.4, 7.2 and 8.4). Each mend has a directed bench run that fails on release 1.2 (`make bench_directed`). The block was laid out again from the mended RTL in run R15: `make closure` from an empty build on commit 913ca0b, the views committed at 982af27, and on that commit the sign-off command with `--release` gave **SIGNOFF PASS** (29 checks passed, record 16 of 16) with both modes at SS, TT and FF against the locked limits, and every project check passed (`runs/r15_release_1_3.rst`).
 
-Release 1.2 is a metal-only ECO on the routed block of release 1.1 (release notes, section 2). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 built the ECO and its `--release` run on commit 3925990 gave SIGNOFF PASS, 31 checks passed, record 16 of 16 (`runs/r13_eco1.rst`); run R14 repeated both configurations with `--release` on the commits of release 1.2 (SIGNOFF PASS each). The views in `views/` are still those of release 1.1 until the release 1.3 block's are committed.
+Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 2). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the new layout no longer needs them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
-The first table gives the targets that the RTL of release 1.3 has been judged on so far, with the run that gave each figure; the second gives every target against the signed-off release 1.2 block. None of the second table's figures holds for the release 1.3 block until R15 is signed off.
-
-| Target | Value | Measured on the RTL of release 1.3 | Run | State |
-|---|---|---|---|---|
-| Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | CI run of cd289ba (sign-off bench check, `workload`) | met |
-| Bench, coverage, mutants (sign-off checks) | all pass; 90%; 26 of 30 and 14 of 20 | bench 17 of 17 items; 99.1% lines, 98.8% branches; 29 of 30 and 19 of 20 | CI run of cd289ba | met |
-| Bench runs at 25 seeds | all pass | 300 of 300 | CI run of cd289ba, `make bench_seeds` | met |
-| Directed runs of the five mends, `ADJ_PER_WORD` 1 to 4 | all pass | 20 of 20 | CI run of cd289ba, `make bench_directed` | met |
-| Model, script, latency probe and views tests | all pass | 65 passed | CI run of cd289ba | met |
-| Flow through scan stitching, `signoff --early` | pass | 4 checks passed (sdc 22 of 22 items among them) | CI run of cd289ba | met |
-| Layout targets (timing, clock, power, IR drop, DRC, LVS) | as in the second table | not measured: R15 has not reached sign-off | R15 | open |
-
-Release 1.2 block:
+The table gives every target against the release 1.3 block of run R15 (sign-off on 982af27) and the RTL figures of CI.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R13, bench `workload` | met |
-| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12; 29 of 30 and 19 of 20; 99.1% lines, 98.8% branches | R13 | met |
-| Bench runs at 25 seeds, patched copy | all pass | 300 of 300 | R13, `make eco1_bench_seeds` | met |
-| Gate-level runs, resynthesised and ECO netlists | all pass | 24 of 24 | R13 | met |
-| Equivalence, ECO netlist against the resynthesised patched RTL | proved | 6 of 6 | R13 | met |
-| Setup, func, SS / TT / FF | at least 0 | +8.9 / +158.1 / +197.2 ps | R13 | met |
-| Hold, func, SS / TT / FF | at least 0 | +27.6 / +15.8 / +9.5 ps | R13 | met |
-| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +27.6 / +15.8 / +9.5 ps | R13 | met |
-| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner | R13 | met |
-| `clk_core` insertion and skew at SS | at most 350 ps and 80 ps | 315.1 ps and 75.8 ps (derated skew 117.3 ps) | R13 block, own clock report | met |
-| `clk_rx` insertion and skew at SS | at most 350 ps and 80 ps | 216.2 ps and 57.7 ps (derated skew 85.1 ps) | R13 block, own clock report | met |
-| Regional gates | four single gates, tap at most 120 ps | four, taps 71.9 to 87.9 ps | R13 block, trunk report | met |
-| Gate enables | setup met in both modes | 322.6 to 557.4 ps in func, over 9.4 ns in shift | R13 block, trunk report | met |
-| Gated `clk_core` flops | at least 90% | 95.0% (6,686 of 7,037) | R13 block, trunk report | met |
-| SLVT share | at most 25% of instances | 4.3% with fill and decap (6,347 of 148,973), 4.7% without (2,859 of 61,035) | R13 block | met |
-| Port registers | within 5% of the period of the mean arrival | within 18.5 ps (`clk_core`), 31.0 ps (`clk_rx`) | R13 block, own clock report | met |
-| Scan chains | 16 within 5%, `clk_rx` on own chains | 16, 551 to 577 (4.7%), 3 `clk_rx` chains; shift simulation through all 16 | R13 block, scan report on the ECO's netlist | met |
-| A1 latency | at most 11 cycles with grants | 11 (16 at the ODUflex grant rate) | R13, probe on the patched copy | met |
-| Die area | at most 22,478 um2 | 22,478 um2 (188.352 x 119.340 um) | R13, goal | met |
-| ECO: cells added, removed, resized, moved | 0 (goal) | 0, 0, 0, 0 | R13, frozen check | met |
-| ECO: nets routed again | at most 6 (goal) | 6 | R13, frozen check | met |
-| ECO: ports, pins, pin order, outline, base layers, clock tree | unchanged | unchanged, 6 of 6 | R13, frozen check | met |
-| Static IR drop | at most 1.5% per rail, the block's share | 1.49% VDD, 1.41% VSS, fed at assumed M8 crossings | R13 | met |
-| DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R13 | met |
-| Spare cells | clusters over datapath and control | 12 clusters, 120 cells; the ECO uses 2 of cluster 0 | R07 flow, R13 | met |
-| Power, workload at TT | none | 86.6 mW, of which the nine SRAMs 39.2 mW from their view plus 1.5 mW each from the limits | R13 | figure |
+| Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R15, bench `workload` | met |
+| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs (17 of 17 items); 29 of 30 and 19 of 20 (survivors 21 and 111); 99.1% lines, 98.8% branches | R15 | met |
+| Bench runs at 25 seeds | all pass | 300 of 300 | CI run of cd289ba, `make bench_seeds` | met |
+| Directed runs of the five mends, `ADJ_PER_WORD` 1 to 4 | all pass | 20 of 20 | CI run of cd289ba, `make bench_directed` | met |
+| Gate-level runs; equivalence of netlist and RTL | all pass; proved | 24 of 24; 6 of 6 | R15 | met |
+| Setup, func, SS / TT / FF | at least 0 | +13.8 / +149.5 / +202.4 ps | R15 | met |
+| Hold, func, SS / TT / FF | at least 0 | +20.3 / +10.8 / +5.8 ps | R15 | met |
+| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +20.3 / +10.8 / +5.8 ps | R15 | met |
+| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner (worst slew 303.2 ps at FF, limit 320) | R15 | met |
+| `clk_core` insertion and skew at SS | at most 350 ps and 80 ps | 324.2 ps and 73.4 ps (derated skew 115.4 ps) | R15 block, own clock report | met |
+| `clk_rx` insertion and skew at SS | at most 350 ps and 80 ps | 222.6 ps and 71.9 ps (derated skew 98.9 ps) | R15 block, own clock report | met |
+| Regional gates | four single gates, tap at most 120 ps | four, taps 72.0 to 88.9 ps | R15 block, trunk report | met |
+| Gate enables | setup met in both modes | 487.4 to 558.3 ps in func, over 9.5 ns in shift | R15 block, trunk report | met |
+| Gated `clk_core` flops | at least 90% | 95.0% (6,687 of 7,041) | R15 block, trunk report | met |
+| SLVT share | at most 25% of instances | 2.6% with fill and decap (3,877 of 149,804), 3.0% without (1,819 of 61,474) | R15 block | met |
+| Port registers | within 5% of the period of the mean arrival | within 14.2 ps (`clk_core`), 24.1 ps (`clk_rx`) | R15 block, own clock report | met |
+| Scan chains | 16 within 5%, `clk_rx` on own chains | 16, 551 to 578 (4.9%), 3 `clk_rx` chains; shift simulation through all 16 | R15 block, scan report | met |
+| A1 latency | at most 11 cycles with grants | 11 (16 at the ODUflex grant rate) | probe on the RTL of 982af27, R15 clone | met |
+| Die area | at most 22,478 um2 | 22,478 um2 (188.352 x 119.340 um) | R15, goal | met |
+| Static IR drop | at most 1.5% per rail, the block's share | 1.49% VDD, 1.41% VSS, fed at assumed M8 crossings | R15 | met |
+| DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R15 | met |
+| Views against the flat block | within tolerance | 0 misses at SS, TT and FF | R15 block, views check | met |
+| Spare cells | clusters over datapath and control | 12 clusters, 120 cells | R15 | met |
+| Model, script, latency probe and views tests | all pass | 65 passed | CI run of cd289ba | met |
+| Power, workload at TT | none | 86.9 mW, of which the nine SRAMs from their view plus 1.5 mW each from the limits | R15 | figure |
 
-The second table's sign-off figures come from run R13 on the ECO's block, and the others from the project's own reports on that block. Against the 1.1 block of R10, setup and every shift figure are unchanged, func hold at FF is 0.016 ps lower, the `clk_rx` skew 0.1 ps higher (its nets and cells are unchanged, by the frozen check, so the difference comes with the new extraction), the wire length 62 um longer and the workload power 0.03 mW lower. The throughput and power figures come from the patched bench, whose new checker changes the simulator's process order where clock edges coincide, so its stimulus differs slightly; the review of the change ran the unchanged bench on the patched RTL and measured 5.7151, as on release 1.1. Run R13's record is `runs/r13_eco1.rst`, release 1.1's are in `runs/r10_release_1_1.rst`, and `runs/runs.rst` lists every run.
+Against release 1.2's block (R13), setup at SS is 4.9 ps better, hold at FF 3.7 ps lower, the `clk_rx` skew 14.2 ps higher and the workload power 0.3 mW higher (R15 record, section 8). Run R15's record is `runs/r15_release_1_3.rst`, release 1.2's is `runs/r13_eco1.rst`, and `runs/runs.rst` lists every run.
 
 ## Clock figures
 
@@ -61,25 +48,24 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 
 `signoff/pending` holds no row. Open:
 
-- **Release 1.3 layout and sign-off** (issue 22): R15 has routed and stopped in its clock ECO round; the second try runs from the routed database with the changed ECO stage. The sign-off command with both modes at SS, TT and FF against the locked limits (IR drop 1.5% per rail), the project's own checks, the views and the GDS of the new block are not run.
-- **`make signoff` from a clean checkout of release 1.2** (commit c745c29, issue 16): not run to its end. A run started on an earlier machine did not finish before that machine was shut down, and no verdict of it was kept.
+- **`make signoff` from a clean checkout of release 1.2** (commit c745c29, issue 16): never run to its end; the run started on an earlier machine was lost with it, and the issue was closed without a verdict. R15 ran `make closure` from an empty build of release 1.3 and signed it off, but not as one `make signoff` from a fresh clone.
 - The known weaknesses below.
 
 **RTL freeze.** The RTL of release 1.3 is `rtl/` at commit 1722701 (the five mends on the folded RTL of release 1.2); later commits change no RTL. The outline is that of release 1.1: die 188.352 x 119.340 um (22,478 um2), core 184.032 x 115.020 um (21,167 um2), 1.6:1. Release 1.1's RTL is `rtl/` at 31655c9, and release 1.2's is that RTL with `eco/eco1.patch`.
 
 ## Known weaknesses
 
-- Each regional gate's enable passes one inverter after its flop, since the scan flops have only an inverted output; the plan asks for wire alone. The enables' setup slack is 349 ps and more, over 10% of the period, so the inverter stays and is listed here.
-- OpenROAD's setup repair re-times the whole block after each move once the tree is built, about 5 s a move with the slow corner alone and no progress with both corners loaded. Setup is repaired on the tree with SS alone (capped at 300 iterations) and closed after routing by Vt swaps (`flow/eco_vt.tcl`, 2,794 cells).
+- Each regional gate's enable passes one inverter after its flop, since the scan flops have only an inverted output; the plan asks for wire alone. The enables' setup slack is 487 ps and more on the R15 block, over 10% of the period, so the inverter stays and is listed here.
+- OpenROAD's setup repair re-times the whole block after each move once the tree is built, about 5 s a move with the slow corner alone and no progress with both corners loaded. Setup is repaired on the tree with SS alone (capped at 300 iterations) and closed after routing by Vt swaps (`flow/eco_vt.tcl`; 1,470 and 205 cells in R15's two rounds).
 - The placement estimate of clock wires is what lost the most between the tree and the routed block (the latest `clk_core` sinks moved 30 ps later); the signal wire RC of the platform matches the extraction within 4.5 ps on average (`make calibrate`, R05 record section 8). The clock ECO round mends the tree after routing rather than at the tree stage.
-- Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 9,367 um on M2 and M3 (clock routing picture of R10, `runs/r10_clock_route.png`).
-- The three earliest `clk_core` sinks (216 to 222 ps) hang directly on level-5 buffers of the pack and transcoder branches.
+- Clock nets are given M5 to M7 at global route, but the routed leaf nets still run 10,409 um on M2 and M3 on the R15 block (clock routing picture of R15, `runs/r15_clock_route.png`).
+- On the R15 block the earliest `clk_core` sinks are `u_transcoder.t2_word[203]` and `[260]` at 226.8 and 227.0 ps on the transcoder branch, 32 ps under the mean of 259.2 ps; the buffers that drive them were not traced. On R10's block the three earliest (216 to 222 ps) hung directly on level-5 buffers of the pack and transcoder branches.
 - Two mutants change no output and no test can catch them; both are listed with their reason in the specification, Table 12. The A1 latency is measured by a probe outside the bench (`tests/latency/`), since the bench also runs on netlists.
 - Bench seeds 65, 70 and 103 of `pause` and 95 of `reset_rx` failed with "idle block inserted inside a packet". The checker was at fault. Idles carry no tag, and after whole client words are lost (dropped on a full buffer or cleared by the reset handshake) the first kept word's own idles matched no expected block. The checker now holds such idles and judges them at the next block, which must be a tagged block after a loss with that many kept idles ahead of it. Every run passes at the default seed and at seeds 1 to 20, 65, 70, 95 and 103 (`make bench_seeds`, 300 runs, part of `make ci`), and the 252 runs that passed before print the same output; the former checker fails `pause` at seed 65 under the same script. Two cases stay unchecked: whole idle-only words next to a loss cannot be told apart from inserted ones, and when none of the first kept word's idles leave, their deletion is not caught. Seed 95 also showed that a reset handshake completed inside a stall leaves the packet state set and puts no local fault word between the clients; release 1.2 corrects it, and its patched bench requires a local fault word between the clients of every handshake and checks the new client's first gap, so `reset_rx` fails on the 1.1 RTL at every seed. Of this allowance for idles after a loss, the patched bench drops the part that let the cut packet pass (idles decoded inside the old client's packet ahead of the next client's block now fail). The `gaps` run's grant rate was lowered to 64.8% of cycles, 0.4% over its 90% client, after seeds 6 and 17 ran the buffer dry at the former 72%, which lies outside the rate range of the specification.
 - The timing models carry scalar setup and hold checks, taken at the input slews that the constraints' drivers give, and their output tables follow the load alone. A top whose drivers give other slews, or whose clock pins see another slew, gets arcs from the block's own conditions. The reset, scan and `rx_align` inputs carry arcs that reproduce their flat slack, although the constraints bound them by exceptions.
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
-- The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS is 85.4 MB (13.0 MB compressed). The GDS of release 1.1 holds its write time, so its checksum in the release notes cannot be reproduced; the GDS writer now writes no time, and the release notes give R12's checksum with the time left out.
-- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile at both readings of the derate on the block of R10: 91.4 ps with the 5% derate taken as one sigma and 80.9 ps at three sigma (R07's block: 82.9 and 71.7 ps). The nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin. The cause is in the first global route (R10 record, section 4): the branch's level-2 net keeps to M5 and M6 and detours around a full M6 row (82.2 um against 43.4 um), where R07's route of it broke the clock layer range on M2 to M4, and a signal net now runs beside the gate's output on M5. Only the shift hold netlist differs ahead of that route, so the change comes from the router's congestion settling over the whole block. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
+- The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS of release 1.3 is 88.3 MB (13.4 MB compressed), and the release notes give its SHA-256 from R15. The GDS of release 1.1 holds its write time, so its checksum in the release notes cannot be reproduced; the GDS writer writes no time since then.
+- The trunk's statistical skew (integration notes, section 3.3) exceeds 80 ps at its 99.7% quantile with the 5% derate taken as one sigma: 90.9 ps on the release 1.3 block of R15, and 78.6 ps at three sigma (R10's block: 91.4 and 80.9 ps; R07's: 82.9 and 71.7 ps). In release 1.1 the nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin. The cause is in the first global route (R10 record, section 4): the branch's level-2 net keeps to M5 and M6 and detours around a full M6 row (82.2 um against 43.4 um), where R07's route of it broke the clock layer range on M2 to M4, and a signal net now runs beside the gate's output on M5. Only the shift hold netlist differs ahead of that route, so the change comes from the router's congestion settling over the whole block. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
 - With grants withheld, `rd_active` (`STATUS` bit 0) stays 0 after a client reset, an alignment loss or a change of `ENABLE` or `FORCE_LF` unless a local fault word was decided before the grants stopped, and client words meanwhile are discarded without a count (design review, ER-2). A bring-up sequence that waits for that bit before it grants can hang, as the integration notes say. The cases in which `rd_active` rises with no grant (the last decision before the grants stopped was a local fault word, after a core reset or an `ENABLE` cleared while grants flowed) are not in the bench.
 - The bench judges a client change only at `rst_rx_n`, `rx_align`, a stopped `clk_rx` and `CONTROL` writes through its register task; `STATUS` bits 0 and 1 are judged only in the phases with grants withheld, since elsewhere they race the handshake. The rise after grants return is bounded at 200 ns by one `STATUS` read.
 - The floorplan check judges a placed database before fill. On a routed one it counts the fill into the utilization and its chain trace stops at the shift hold buffers (tried on the final databases of release 1.1 and of the ECO of release 1.2: the same five failures on each), so `make check` runs it on the placed database.
@@ -105,7 +91,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with `config.mk` and the margins in `place.mk` and `repair.mk` |
 | `scripts/` | report, check and picture scripts |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `views/` | hand-off views of release 1.1 (LEF, early and late Liberty at SS, TT and FF, SDC, scan description), generated by `make views_commit`, and those of release 1.2 in `views/eco1/`; the release 1.3 block's views are not yet generated |
+| `views/` | hand-off views of release 1.3 (LEF, early and late Liberty at SS, TT and FF, SDC, scan description) from run R15, generated by `make views_commit`, and those of release 1.2 in `views/eco1/` |
 | `eco/` | the ECO of release 1.2: the patch, the design file of the patched copy, the stage scripts and their make rules; outside the build and CI, they run at commit c745c29 |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs and a record of each run that decided something |
