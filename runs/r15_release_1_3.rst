@@ -187,6 +187,14 @@ the clone has no lock beside it; the limits of ``signoff/imp_mapper.toml``
 are the copied lock's. Every own check passed, and ``make signoff`` exited
 0 after 21 minutes.
 
+After the documents were brought up to date, the same clone was moved to
+commit c1c0ec1 (the views and the new ``runs/signoff.csv`` in place, no
+change to the design's inputs), and ``signoff run signoff/imp_mapper.toml
+--release`` ran once more on the built block: SIGNOFF PASS, 29 passed,
+record 16 of 16, with the same figures, in 13 minutes. In the checkout with
+the locked copy beside it, ``signoff run --only lock`` passed (2 of 2) on
+the same commit.
+
 .. table:: Table 2. Sign-off figures, func mode, in ps
 
    ========================= ======== ======== ========

@@ -2,20 +2,20 @@
 
 The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping. It takes eight 66b blocks per cycle from the PCS on `clk_rx`, buffers them in nine two-clock SRAMs, deletes or inserts idle blocks between packets to follow the ODUflex rate, transcodes the blocks to 256b/257b and packs them into 512-bit payload words on `clk_core` (1.09375 GHz), one word per slot grant. A 32-bit AHB-Lite port on `clk_fab` holds the configuration, the resize ramp and the counters. The block is hardened flat in ASAP7 with a clock trunk and four regional clock gates; the die carries four copies.
 
-![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, runs R05 and R07](runs/r05_placed.png)
+![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, run R15 (release 1.3)](runs/r15_placed.png)
 
 The block is **signed off at release 1.3**. Release 1.3 mends five design bugs of release 1.2 in the RTL: the 256b/257b transcoder now keeps the first nibble of the first control block's type field, deletions wait for staging and for the deletions already in flight, `FILL_LOW` and `FILL_HIGH` are stored as at most 50, a `clk_rx` stop at a wrapped write pointer no longer replays words, and the snapshot and configuration handshakes hold their data through either domain's reset (release notes, section 1; specification, sections 5.3, 6.2, 6.4, 7.2 and 8.4). Each mend has a directed bench run that fails on release 1.2 (`make bench_directed`). The block was laid out again from the mended RTL in run R15: `make closure` from an empty build on commit 913ca0b, the views committed at 982af27, and on that commit the sign-off command with `--release` gave **SIGNOFF PASS** (29 checks passed, record 16 of 16) with both modes at SS, TT and FF against the locked limits, and every project check passed (`runs/r15_release_1_3.rst`).
 
 Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 2). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the new layout no longer needs them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
-The table gives every target against the release 1.3 block of run R15 (sign-off on 982af27) and the RTL figures of CI.
+The table gives every target against the release 1.3 block of run R15 (sign-off on 982af27) and the RTL figures of the CI run of 9b2d007, whose RTL is that of R15.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R15, bench `workload` | met |
 | Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs (17 of 17 items); 29 of 30 and 19 of 20 (survivors 21 and 111); 99.1% lines, 98.8% branches | R15 | met |
-| Bench runs at 25 seeds | all pass | 300 of 300 | CI run of cd289ba, `make bench_seeds` | met |
-| Directed runs of the five mends, `ADJ_PER_WORD` 1 to 4 | all pass | 20 of 20 | CI run of cd289ba, `make bench_directed` | met |
+| Bench runs at 25 seeds | all pass | 300 of 300 | CI run of 9b2d007, `make bench_seeds` | met |
+| Directed runs of the five mends, `ADJ_PER_WORD` 1 to 4 | all pass | 20 of 20 | CI run of 9b2d007, `make bench_directed` | met |
 | Gate-level runs; equivalence of netlist and RTL | all pass; proved | 24 of 24; 6 of 6 | R15 | met |
 | Setup, func, SS / TT / FF | at least 0 | +13.8 / +149.5 / +202.4 ps | R15 | met |
 | Hold, func, SS / TT / FF | at least 0 | +20.3 / +10.8 / +5.8 ps | R15 | met |
@@ -35,8 +35,9 @@ The table gives every target against the release 1.3 block of run R15 (sign-off 
 | DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R15 | met |
 | Views against the flat block | within tolerance | 0 misses at SS, TT and FF | R15 block, views check | met |
 | Spare cells | clusters over datapath and control | 12 clusters, 120 cells | R15 | met |
-| Model, script, latency probe and views tests | all pass | 65 passed | CI run of cd289ba | met |
-| Power, workload at TT | none | 86.9 mW, of which the nine SRAMs from their view plus 1.5 mW each from the limits | R15 | figure |
+| Model, script, latency probe and views tests | all pass | 65 passed | CI run of 9b2d007 | met |
+| Flow through scan stitching, `signoff --early` | pass | 4 checks passed (sdc 22 of 22 items among them) | CI run of 9b2d007 | met |
+| Power, workload at TT | none | 86.9 mW, of which the nine SRAMs 39.2 mW from their view plus 1.5 mW each from the limits | R15 | figure |
 
 Against release 1.2's block (R13), setup at SS is 4.9 ps better, hold at FF 3.7 ps lower, the `clk_rx` skew 14.2 ps higher and the workload power 0.3 mW higher (R15 record, section 8). Run R15's record is `runs/r15_release_1_3.rst`, release 1.2's is `runs/r13_eco1.rst`, and `runs/runs.rst` lists every run.
 
@@ -104,7 +105,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs the sign-off checks lock, design, bench, coverage and mutants on the RTL in `rtl/`, the flow through scan stitching with the floorplan and scan checks and `signoff --early`, the scan report, the four-state simulation, every bench run at 25 seeds, the directed runs at `ADJ_PER_WORD` 1 to 4, and the model, script and A1 latency tests (58 minutes on cd289ba, run at low priority beside a layout run) |
+| `bash .ci/run` | the test command: `make ci`, which runs the sign-off checks lock, design, bench, coverage and mutants on the RTL in `rtl/`, the flow through scan stitching with the floorplan and scan checks and `signoff --early`, the scan report, the four-state simulation, every bench run at 25 seeds, the directed runs at `ADJ_PER_WORD` 1 to 4, and the model, script and A1 latency tests (30 minutes on 9b2d007 in a clean clone, with `env -i`, the system `PATH` and an empty `HOME`) |
 | `make place` | synthesis to detailed placement |
 | `make cts`, `make route_global`, `make route_detail` | the tree, its setup and hold repairs, and routing |
 | `make closure` | routing and the ECO rounds on the routed block (Vt, clock, func, shift, Vt; once for each routed database and set of ECO files), then the GDS and the views |
