@@ -79,6 +79,8 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - `duplicates` on the changes of release 1.3 finds the AHB address-phase shape twice in the bench, the verdict shape of `tests/directed/run.sh` and `tests/seeds/run.sh`, and a repeated test shape in `tests/test_model.py`; they were left as they are.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
 
+- Two sign-off figures of the release 1.3 block have little margin: func hold at FF is +5.8 ps (`u_packer.p1_data[326]` to the scan input of `p1_data[266]`), and the static IR drop on VDD is 1.4916% against 1.5% (R15). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at a top than alone; the top's flat timing of this block has not been run.
+
 ## Layout of the repository
 
 | Folder | Contents |
