@@ -71,7 +71,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - The bench judges a client change only at `rst_rx_n`, `rx_align`, a stopped `clk_rx` and `CONTROL` writes through its register task; `STATUS` bits 0 and 1 are judged only in the phases with grants withheld, since elsewhere they race the handshake. The rise after grants return is bounded at 200 ns by one `STATUS` read.
 - The floorplan check judges a placed database before fill. On a routed one it counts the fill into the utilization and its chain trace stops at the shift hold buffers (tried on the final databases of release 1.1 and of the ECO of release 1.2: the same five failures on each), so `make check` runs it on the placed database.
 - After a gap that empties the buffer, a stall that freezes the gate can leave one underrun before the client's words reach staging (specification, section 6.2); release 1.2 does the same. The `drain` directed run does not reach this case.
-- With `FILL_LOW` and `FILL_HIGH` at most 50, the deletion capacity bounds the rate offset that the block tracks: jumbo packets with the shortest gaps at grants 1% slower than the client, or any traffic at 2% slower, overflow the buffer and drop client words, which `CNT_DROPPED` counts.
+- With `FILL_LOW` and `FILL_HIGH` at most 50, the deletion capacity bounds the rate offset that the block tracks: a rate offset that needs more deletions than the gaps offer (specification, section 7.3), such as jumbo packets with the shortest gaps at grants 1% slower than the client, or 1,518-byte packets with gaps of two or three idle blocks at 2% slower, overflows the buffer and drops client words, which `CNT_DROPPED` counts.
 - The reference model has no pipeline, no `active_echo` and no handshake, so the five mends of release 1.3 in those parts are judged by the bench and its directed runs alone.
 - The restart of the 12-cycle rest of the reset handshake while `clk_rx` is stopped is not checked by any bench run; a mutant that drops the restart survives the project's own trials.
 - The mend of the configuration handshake shows at the ports only as local fault words during a register-block reset; the directed run `snap_reset` judges it there.
