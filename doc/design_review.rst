@@ -34,8 +34,9 @@ The first review found the cases of Table 1.
    DR-2   One deletion then two insertions bring 17  high     The decision keeps its own held count and    ``idle_only``; model test
           blocks to a 16-block realignment buffer.            allows at most min(ADJ, 8 - held + D)
                                                               insertions; a held count of 8 flushes.
-   DR-3   A pause in grants with staging at two      high     A stall closes the adaptation and            ``pause``
-          words loses about six words uncounted.              transcoder gates together; the backlog
+   DR-3   A pause in grants with staging at two      high     A stall closes the transcoder gate and the   ``pause``
+          words loses about six words uncounted.              adaptation gate, which opens only to move
+                                                              words up over empty stages; the backlog
                                                               waits in the buffer.
    DR-4   Enable flops reset to 0 close every gate   high     Enable flops have no reset; their input is   ``reset_core``
           one edge into reset, so closed regions              the decision ORed with the core reset, which

@@ -227,7 +227,8 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 
 Table 6 gives the ``clk_core`` pipeline. Every stage from R0 to T2 is behind
 the adaptation or transcoder gate, and a closed gate holds its stages in place
-(section 8.2).
+(section 8.2). During a stall the adaptation gate opens only to move words up
+over empty stages, while the stages ahead of them hold (section 6.2).
 
 .. table:: Table 6. Core pipeline
 
@@ -388,7 +389,7 @@ inside a packet if a start block came before it with no terminate block in
 between. An idle block outside a packet can be deleted, and idle blocks can be
 inserted only directly after an idle block outside a packet. The packet state
 is cleared by a core reset and in every cycle in which the adaptation gate is
-open and ``rd_active`` is 0.
+open, A2 does not hold (section 6.2) and ``rd_active`` is 0.
 
 A local fault filler word is decided at A1 only when R0 and R1 hold no word
 and ``rd_active`` is 0 (section 6.2), so every word already read from the old
@@ -415,8 +416,9 @@ gate opens on staging room alone and not on the T2 condition of the stall
 ----------------------------
 
 Rate control gives the decision the requests ``insert``, ``delete`` and
-``reserve`` (section 7.2). In each cycle that the adaptation gate is open, A1
-does one of the following, in this order of priority:
+``reserve`` (section 7.2). In each cycle that the adaptation gate is open and
+A2 does not hold (below), A1 does one of the following, in this order of
+priority:
 
 1. Flush. When held, the held count (section 6.3) after the words already
    decided, is 8, no word is read and the held word leaves alone.
@@ -456,15 +458,35 @@ less the blocks held in A4 (section 6.3). Each word counts as follows:
   does not flush and the room is set, none when A1 holds a read word and does
   not flush and the room is clear, and 8 otherwise.
 
-Each word with missing blocks leaves an edge without a staging write, while
-grants can take up to 512 bits at every edge. With the room set, at most 8
+Each word with missing blocks leaves an edge without a staging write, and
+so does each empty stage of R1 to T1, which a cycle without a decision left
+behind: A1 makes nothing when the buffer is empty inside a packet (item 4).
+Grants can take up to 512 bits at every edge. With the room set, at most 8
 blocks are missing between A1 and staging after the deletion, so at most one
-such edge lies ahead, and 1,024 bits of staging cover it. A stall holds A1 to
-T2 in place and leaves more than 1,028 bits in staging, so no grant finds
-staging short while the buffer supplies every word. A word that A1 cannot
-make because the buffer is empty also leaves an edge without a write, and a
-run of grants after it can find staging short, also when a stall holds it
-until the grants return.
+such edge lies ahead, and 1,024 bits of staging cover it.
+
+A stall (section 8.1) holds T2 with a word and leaves more than 1,028 bits in
+staging. While it lasts, the adaptation gate opens on every second cycle when
+a word can move into an empty stage of R1 to T1: a buffer read into R1, the
+word in R1 into A1, A1's next decision into A2, or the word of A2, A3 or A4
+into the empty stage after it (A4 into T1 when it has 8 blocks to send). On
+such an edge A2, A3, A4 and T1 each hold when the stage and every stage after
+it hold a word, and every stage before the last empty one moves up by one. When A2
+holds, A1 takes no decision: the decision registers, A1's held count and the
+packet state keep their values and A1 keeps its read word, while R1 still
+moves into an empty A1 and R0 still reads into an empty R1. The holds are registered on the ungated branch in a cycle whose edge moves
+no stage of the adaptation or transcoder region, so they rest on the present
+state. The room register still loads on every open edge; a word in a held
+stage is counted as before, and a stage that the edge fills was counted as
+empty, so the room stays a bound.
+
+The rule is this. Once a stall has left no empty stage in R1 to T1, a run of
+grants finds staging short only after A1 has taken a decision without a
+buffer word, that is, after the buffer has run empty. Starting from six empty
+stages, each edge of the stall fills one more, so with six words in the
+buffer the stages are full after six such edges, the first two cycles after
+the stall closes the gates and one every second cycle after it, and after one
+more edge for each word that A4 takes without sending a word on.
 
 6.3 Compaction and realignment
 ------------------------------
@@ -651,16 +673,19 @@ synchronizer.
    Gate              Region                      Enable for the next edge
    ================= =========================== =======================================================
    ``u_gate_adapt``  buffer read side, A1 to A4  (a word can be read or made, or a word in A1 to A4)
-                                                 and no stall
+                                                 and no stall; or, in a stall, a word can move up into
+                                                 an empty stage and the present edge moves no stage
    ``u_gate_xcode``  T1, T2                      (a word leaves A4, or a word in T1 or T2) and no stall
    ``u_gate_pack``   staging, P1, P2             a grant sampled, a word in T2, or a word in P1 or P2
    ``u_gate_ctrl``   rate control                ``ENABLE``, or a pending configuration or snapshot request
    ================= =========================== =======================================================
 
 The stall is set when T2 holds a word and staging will have fewer than 514 free
-bits after the current cycle. A stall closes the adaptation and transcoder
-gates together, the words in R0 to T2 stay in place, and the backlog waits in
-the buffer. Each gate is held open while the core is in reset.
+bits after the current cycle. A stall closes the transcoder gate, so T1 and T2
+stay in place, and the backlog waits in the buffer. It closes the adaptation
+gate too, except on every second cycle while a word can move up into an empty
+stage of R1 to T1 (section 6.2). Each gate is held open while the core is in
+reset.
 
 8.2 Enable timing
 -----------------
@@ -805,7 +830,11 @@ The testbench is self-checking and sees only the ports. Its checks are:
   words after a core reset carry 0xB in bits 8:5 of each 257b block.
 - After the buffer and staging have filled, a grant in every cycle with
   ``delete`` asked finds no underrun, and neither does a spread grant pattern
-  through a downward ramp.
+  through a downward ramp. With ``FILL_LOW`` and ``FILL_HIGH`` at 0, twenty
+  rounds of grants spread evenly for 800 cycles (at 72.2% of cycles in ten
+  rounds and 70.0% in ten), which let the buffer run empty inside packets,
+  then none for 200 cycles, then one in every cycle for 120, find no underrun
+  in any run of grants.
 - ``FILL_LOW`` and ``FILL_HIGH`` written at 58 or more drop no client word
   at the ODUflex grant rate or with grants 1% below the client.
 - A ``clk_rx`` stop at any write pointer near its wrap, with or without a
@@ -815,7 +844,8 @@ The testbench is self-checking and sees only the ports. Its checks are:
   register block reset just after a configuration write loads nothing that
   was not written.
 
-The last five checks are directed runs outside the sign-off's twelve. They
+The last five checks are directed runs outside the sign-off's twelve, the
+third of them two runs (``drain`` and ``grant_runs``). They
 run at every ``ADJ_PER_WORD`` from 1 to 4, built by ``tests/directed/run.sh``.
 
 The latency of section 4.1 is measured from the A1 decision by a probe that

@@ -737,6 +737,62 @@ module imp_mapper_tb #(
     lf_code_left--;
   endfunction
 
+  // Underrun words in the decoded stream. From a core reset on, the payload
+  // stream is a sequence of transcoded words of two 257b blocks, since
+  // staging takes whole words of 514 bits and an underrun appends one
+  // (specification, section 6.6). While the core reads the client, a word
+  // of eight local fault blocks in that sequence is the word of an
+  // underrun, and its first bit lies in the payload word of the grant that
+  // found staging short. Payload words are numbered from 0 at the core
+  // reset, as words_out counts them, so word n is the one of grant n.
+  localparam logic [256:0] LF_CODE = {LF_BLK[65:2], LF_BLK[65:2], LF_BLK[65:2],
+                                      LF_BLK[65:10], LF_BLK[5:2], 4'h0, 1'b0};
+  longint codes_decoded  = 0;     // 257b blocks decoded since the core reset
+  int     lf_half_word   = -1;    // payload word of a first half of local fault, or -1
+  int     underrun_from  = -1;    // first payload word watched, -1 when none is
+  int     underrun_words [$];     // payload word of each underrun word found
+
+  function automatic bit underrun_watched(input int word);
+    return underrun_from >= 0 && word >= underrun_from;
+  endfunction
+
+  // One 257b block, with the local fault blocks decoded from it and the
+  // payload word that holds its first bit. From underrun_from on, every
+  // local fault block must lie in a whole underrun word.
+  function automatic void note_code(input logic [256:0] v, input int lf_blocks, input int word);
+    bit whole, first_half;
+    int first_word;
+    whole      = v == LF_CODE;
+    first_half = codes_decoded % 2 == 0;
+    codes_decoded++;
+    if (first_half) begin
+      lf_half_word = whole ? word : -1;
+      if (!whole && lf_blocks > 0 && underrun_watched(word))
+        fail($sformatf("%s: %0d local fault blocks in the first 257b block of a transcoded word that is not an underrun word (payload word %0d)",
+                       phase_name, lf_blocks, word));
+      return;
+    end
+    first_word = lf_half_word >= 0 ? lf_half_word : word;
+    if (whole && lf_half_word >= 0) begin
+      if (underrun_watched(first_word))
+        underrun_words.push_back(first_word);
+    end else if ((lf_half_word >= 0 || lf_blocks > 0) && underrun_watched(first_word)) begin
+      fail($sformatf("%s: half a word of local fault blocks in the payload (transcoded word from payload word %0d)",
+                     phase_name, first_word));
+    end
+    lf_half_word = -1;
+  endfunction
+
+  // Underrun words whose first bit lies in payload words from..to-1
+  function automatic int underruns_in(input int from, input int to);
+    int n;
+    n = 0;
+    foreach (underrun_words[k])
+      if (underrun_words[k] >= from && underrun_words[k] < to)
+        n++;
+    return n;
+  endfunction
+
   function automatic void decode_257(input logic [256:0] v, input real t);
     int pos, errors_before;
     bit first;
@@ -775,9 +831,11 @@ module imp_mapper_tb #(
 
   function automatic void take_word(input real t);
     int          position, len;
+    int          word, carried, lf_before;
     logic [511:0] chunk;
     logic        overhead_clear;
 
+    word = words_out;
     position = words_out % FRAME_WORDS;
     if (odu_sof != (position == 0))
       fail($sformatf("odu_sof is %0b on word %0d of the frame", odu_sof, position));
@@ -813,12 +871,17 @@ module imp_mapper_tb #(
     if (!overhead_clear)
       fail($sformatf("overhead bytes of word %0d are not zero", position));
 
+    // Bits left from the previous word come first
+    carried = acc_n;
     acc |= {512'h0, chunk} << acc_n;
     acc_n += len;
     while (acc_n >= 257) begin
       if (lf_code_left > 0)
         check_lf_code(acc[256:0]);
+      lf_before = lf_seen;
       decode_257(acc[256:0], t);
+      note_code(acc[256:0], lf_seen - lf_before, carried > 0 ? word - 1 : word);
+      carried = carried > 257 ? carried - 257 : 0;
       acc = acc >> 257;
       acc_n -= 257;
     end
@@ -912,6 +975,10 @@ module imp_mapper_tb #(
     out_in_pkt   = 1'b0;
     decoding     = 1'b1;
     floor_pending = 1'b0;
+    codes_decoded = 0;
+    lf_half_word  = -1;
+    underrun_from = -1;
+    underrun_words.delete();
     if (cand_count > exp_idx)
       exp_idx = cand_count;
   endfunction
@@ -2442,6 +2509,192 @@ module imp_mapper_tb #(
     core_cycles(1000);
   endtask
 
+  // Grant runs against a full buffer (specification, section 10). Each
+  // repetition has grants spread at 72.2% for 800 core cycles, none for 200
+  // (the pause), then a grant in every cycle for 120 (the grant run). Ten
+  // more repetitions spread the grants at 70.0%, below the client's rate, so
+  // that the buffer holds a few words when the pause begins and the words
+  // in flight carry deletions as well as stages that an empty buffer left.
+  // FILL_LOW and FILL_HIGH stay at 0, so delete is asked throughout and the
+  // reserve pause never starts. The spread grants outrun the client and let
+  // the buffer run empty inside packets; in the pause the buffer and
+  // staging fill and client words are dropped. The buffer still holds
+  // client words at the end of each grant run, so none of its grants may
+  // find staging short.
+  localparam int GRANT_RUNS    = 20;
+  localparam int RUNS_AT_FIRST = 10;
+  localparam int SPREAD_CYCLES = 800;
+  localparam int HOLD_CYCLES   = 200;
+  localparam int RUN_CYCLES    = 120;
+
+  // CNT_UNDERRUN, read while grants are withheld: with no grant it cannot
+  // change, so the value read counts every grant before the pause
+  task automatic read_underruns_in_pause(input int cycles, output logic [31:0] count);
+    grant_mode = G_OFF;
+    fork
+      core_cycles(cycles);
+      begin
+        core_cycles(8);
+        reg_read(A_UNDERRUN, count);
+      end
+    join
+  endtask
+
+  // Verdict on one grant run, taken after its last word and the two words
+  // after it have been decoded, so that an underrun word that begins in its
+  // last word is complete. An underrun word begins in the payload word of
+  // the grant that found staging short, so the count is of the grants of
+  // this run that found staging short, and none of the spread grants before
+  // or after it.
+  task automatic check_grant_run(input int run, input int from, input int to, output int fill);
+    logic [31:0] s;
+    int found, n;
+    reg_read(A_STATUS, s);
+    fill = int'(s[14:8]);
+    n = 0;
+    while (words_out < to + 2 && n < 200) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (words_out < to + 2)
+      fail_phase($sformatf("grant run %0d: only %0d of %0d payload words decoded", run + 1, words_out, to + 2));
+    found = underruns_in(from, to);
+    $display("%0.1f ns: grant run %0d: %0d underruns in its %0d grants, fill %0d words in STATUS after it",
+             $realtime, run + 1, found, to - from, fill);
+    if (!s[0])
+      fail_phase($sformatf("grant run %0d: STATUS rd_active is 0 after the run, so local fault words are not only underruns",
+                           run + 1));
+    if (found > 0)
+      fail_phase($sformatf("grant run %0d of %0d: %0d underruns in its %0d grants with client words in the buffer (fill %0d words in STATUS after the run)",
+                           run + 1, GRANT_RUNS, found, to - from, fill));
+  endtask
+
+  task automatic run_grant_runs();
+    // Payload word numbers: start of each spread period, of each pause in
+    // which CNT_UNDERRUN is read, and the first and next-after-last word of
+    // each grant run
+    int spread_from [GRANT_RUNS];
+    int pause_at    [GRANT_RUNS + 2];
+    int run_from    [GRANT_RUNS];
+    int run_to      [GRANT_RUNS];
+    int fill_after  [GRANT_RUNS];
+    int fill_before [GRANT_RUNS];
+    int spread_found, decoded, spread_total;
+    logic [31:0] counted [GRANT_RUNS + 2];
+    logic [31:0] s;
+    string spread_list;
+
+    pkt_min = 64;
+    pkt_max = 300;
+    ipg_min = 8;
+    ipg_max = 30;
+    start_up(1'b1, 32'h0);
+    grant_mode   = G_RATE;
+    grant_rate   = 0.722;
+    grant_credit = 0.0;
+    core_cycles(2000);
+
+    // Base of the count
+    phase("Grants withheld for 40 cycles, CNT_UNDERRUN read as the base");
+    pause_at[0] = grants_taken;
+    read_underruns_in_pause(40, counted[0]);
+    underrun_from = pause_at[0];
+
+    for (int r = 0; r < GRANT_RUNS; r++) begin
+      real spread_rate;
+      spread_rate = r < RUNS_AT_FIRST ? 0.722 : 0.700;
+      phase($sformatf("FILL_LOW 0, FILL_HIGH 0, grants spread at %0.1f%% for %0d cycles, withheld for %0d, then in every cycle for %0d (repetition %0d)",
+                      100.0 * spread_rate, SPREAD_CYCLES, HOLD_CYCLES, RUN_CYCLES, r + 1));
+
+      // Underruns are allowed while the grants are spread; each local fault
+      // word is counted instead as an underrun word in its payload word
+      allow_lf((SPREAD_CYCLES + HOLD_CYCLES + RUN_CYCLES + 100) * core_period);
+
+      // Grants spread evenly, never two cycles in a row without one.
+      // The fill is read in its last 40 cycles, for information: an empty
+      // buffer there leaves stages without a word when the stall begins.
+      spread_from[r] = grants_taken;
+      grant_credit   = 0.0;
+      grant_rate     = spread_rate;
+      grant_mode     = G_RATE;
+      fork
+        core_cycles(SPREAD_CYCLES);
+        if (r > 0)
+          check_grant_run(r - 1, run_from[r - 1], run_to[r - 1], fill_after[r - 1]);
+        begin
+          core_cycles(SPREAD_CYCLES - 40);
+          reg_read(A_STATUS, s);
+          fill_before[r] = int'(s[14:8]);
+        end
+      join
+
+      // Pause: no grant; client words dropped on the full buffer are allowed
+      allow_jumps((HOLD_CYCLES + RUN_CYCLES + 400) * core_period);
+      pause_at[r + 1] = grants_taken;
+      read_underruns_in_pause(HOLD_CYCLES, counted[r + 1]);
+
+      // Grant run: a grant in every cycle
+      run_from[r] = grants_taken;
+      grant_mode  = G_ALWAYS;
+      core_cycles(RUN_CYCLES);
+      run_to[r] = grants_taken;
+      if (run_to[r] - run_from[r] != RUN_CYCLES)
+        fail_phase($sformatf("%s: %0d grants in the grant run, expected %0d",
+                             phase_name, run_to[r] - run_from[r], RUN_CYCLES));
+    end
+
+    // Spread grants after the last grant run, then the last count
+    phase("Grants spread at 72.2% after the last grant run, then withheld for 40 cycles");
+    grant_rate = 0.722;
+    allow_lf((SPREAD_CYCLES + 100) * core_period);
+    grant_credit = 0.0;
+    grant_mode   = G_RATE;
+    fork
+      core_cycles(SPREAD_CYCLES);
+      check_grant_run(GRANT_RUNS - 1, run_from[GRANT_RUNS - 1], run_to[GRANT_RUNS - 1],
+                      fill_after[GRANT_RUNS - 1]);
+    join
+    pause_at[GRANT_RUNS + 1] = grants_taken;
+    read_underruns_in_pause(40, counted[GRANT_RUNS + 1]);
+    grant_credit = 0.0;
+    grant_mode   = G_RATE;
+    while (words_out < pause_at[GRANT_RUNS + 1] + 2)
+      @(negedge clk_core);
+
+    // Underruns while the grants were spread, for information
+    spread_total = 0;
+    spread_list  = "";
+    for (int r = 0; r < GRANT_RUNS; r++) begin
+      spread_found = underruns_in(spread_from[r], pause_at[r + 1]);
+      spread_total += spread_found;
+      spread_list  = {spread_list, $sformatf(" %0d", spread_found)};
+    end
+    $display("underruns with grants spread (information), repetitions 1 to %0d:%s, total %0d",
+             GRANT_RUNS, spread_list, spread_total);
+    spread_list = "";
+    foreach (fill_before[r])
+      spread_list = {spread_list, $sformatf(" %0d", fill_before[r])};
+    $display("fill in STATUS in the last 40 cycles of spread grants before each pause, words:%s", spread_list);
+    spread_list = "";
+    foreach (fill_after[r])
+      spread_list = {spread_list, $sformatf(" %0d", fill_after[r])};
+    $display("fill in STATUS after each grant run, words:%s", spread_list);
+
+    // Every underrun word decoded between two pauses is one that
+    // CNT_UNDERRUN counted there
+    for (int k = 1; k < GRANT_RUNS + 2; k++) begin
+      decoded = underruns_in(pause_at[k - 1], pause_at[k]);
+      if (int'(counted[k] - counted[k - 1]) != decoded)
+        fail_phase($sformatf("CNT_UNDERRUN rose by %0d between pauses %0d and %0d, %0d underrun words decoded from those grants",
+                             counted[k] - counted[k - 1], k - 1, k, decoded));
+    end
+    $display("CNT_UNDERRUN %0d at the base, %0d at the end, %0d underrun words decoded",
+             counted[0], counted[GRANT_RUNS + 1], underrun_words.size());
+
+    reg_write(A_FILL, 32'h2010);
+    finish_run(-1, 1'b0);
+  endtask
+
   task automatic fill_phase(input logic [31:0] fill, input int cycles, input string name);
     logic [31:0] dropped_before, dropped_after, s;
     int high;
@@ -2722,6 +2975,7 @@ module imp_mapper_tb #(
       "fill_max":   run_fill_max();
       "wrap_stop":  run_wrap_stop();
       "snap_reset": run_snap_reset();
+      "grant_runs": run_grant_runs();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("client changes in the output: %0d, each checked for a local fault word", client_changes);
