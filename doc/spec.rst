@@ -851,7 +851,7 @@ run at every ``ADJ_PER_WORD`` from 1 to 4, built by ``tests/directed/run.sh``.
 The latency of section 4.1 is measured from the A1 decision by a probe that
 wraps the testbench and reads signals inside the design: ``decide_valid`` and
 ``word_count`` of ``imp_idle_adapt`` on an edge that the adaptation gate
-passes, the staging writes of ``imp_packer`` and the output register. It runs
+passes while A2 does not hold, the staging writes of ``imp_packer`` and the output register. It runs
 the ``latency`` run, follows every decided word through staging to the output
 and fails on a word over either bound. In that run the worst case is 11 cycles
 with a grant in every cycle (472 words) and 16 cycles at the ODUflex grant

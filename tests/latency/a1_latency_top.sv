@@ -146,8 +146,10 @@ module a1_latency_top;
         retire(cycle);
       end
 
-      // A1 decision taken on the next edge
-      if (tb.dut.u_clock_enables.en_adapt && tb.dut.u_idle_adapt.decide_valid &&
+      // A1 decision taken on the next edge: the adaptation gate passes it
+      // and A2 does not hold (specification, section 6.2)
+      if (tb.dut.u_clock_enables.en_adapt && !tb.dut.u_idle_adapt.hold_a2 &&
+          tb.dut.u_idle_adapt.decide_valid &&
           tb.dut.u_idle_adapt.word_count != 0) begin
         if (dec_tail - dec_head >= QUEUE)
           violation("probe queue overflow");
