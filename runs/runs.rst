@@ -56,6 +56,11 @@ run did not reach.
                     release
                     sign-off,
                     SIGNOFF PASS
+   R16   d6617f6    closure from   +6.1     0          +10.0    0          0        11,083       r16_release_1_4.rst
+         (6c486dd), empty build,
+         6378464    release
+                    sign-off,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it. R13's global route ran
@@ -63,3 +68,7 @@ incrementally on the six changed nets alone and reports no overflow figure.
 R15's figures are its fourth try's (``make closure`` on 913ca0b, sign-off on
 982af27, whose views it wrote); its first try stopped in the clock ECO
 round (record, section 5).
+R16 ran ``make closure`` on a clean clone of 6c486dd, whose RTL, constraints
+and flow scripts are those of d6617f6, and was signed off on 6378464, which
+holds the views it wrote; a second try on a branch that placed the grant
+register beside its pin was stopped at global route (record, section 1).
