@@ -67,12 +67,12 @@ TT and FF, and the latest arrival at SS, which the specification limits to
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
    Clock        Side   Layer Period     Mean arrival, SS (ps) Min to max arrival, TT (ps) Min to max arrival, FF (ps) Latest arrival, SS (ps)
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
-   ``clk_core`` north  M5    914.286    259.2                 152.9 to 250.5              125.1 to 207.6              324.2
-   ``clk_rx``   west   M4    1279.87    156.3                 89.9 to 178.9               74.2 to 153.8               222.6
-   ``clk_fab``  south  M5    2000       68.4                  42.7 to 55.8                34.7 to 45.7                77.0
+   ``clk_core`` north  M5    914.286    269.9                 176.7 to 249.8              143.9 to 208.5              323.8
+   ``clk_rx``   west   M4    1279.87    167.5                 109.4 to 166.5              90.2 to 140.2               209.8
+   ``clk_fab``  south  M5    2000       67.4                  44.4 to 56.7                35.9 to 46.1                75.6
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
 
-The SS figures come from the clock report of the routed block of run R15
+The SS figures come from the clock report of the routed block of run R16
 (``make clock_reports_final``), which reads the extracted SS parasitics. The
 TT and FF figures come from the clock-tree-path arcs of the timing models of
 the same block (``imp_mapper_tt_late.lib``, ``imp_mapper_ff_late.lib``), min
@@ -99,7 +99,7 @@ path between them, since every crossing is inside the block (section 8).
 ---------------------------------
 
 The trunk and the buffer trees below it were also judged statistically, with
-``make trunk_mc`` on the routed block of run R15. Every cell and wire delay
+``make trunk_mc`` on the routed block of run R16. Every cell and wire delay
 on a ``clk_core`` sink's path, from the extracted SS timing, is drawn as a
 normal variable about its nominal value, and a stage that several sinks
 share is drawn once for all of them. This is the model of "Statistical Skew
@@ -120,23 +120,23 @@ reference that was read carries no title. Table 4a gives the figures from
    Figure                        Nominal  Mean, 5%       99.7%, 5%      Target
                                           (99.7%, 1.67%)
    ============================= ======== ============== ============== ======
-   Skew, all 7,050 sinks         73.4     77.4 (78.6)    90.9           80
-   Skew, trunk taps alone        27.2     27.2 (30.2)    36.1           80
-   Tap delay, adapt              71.2     71.2 (73.1)    77.0           120
-   Tap delay, xcode              78.6     78.6 (80.5)    84.3           120
-   Tap delay, pack               81.8     81.8 (83.8)    87.8           120
-   Tap delay, ctrl               65.7     65.7 (67.6)    71.3           120
+   Skew, all 7,054 sinks         57.0     60.7 (62.5)    74.9           80
+   Skew, trunk taps alone        27.9     29.1 (31.0)    37.4           80
+   Tap delay, adapt              73.0     73.0 (74.8)    78.4           120
+   Tap delay, xcode              76.7     76.6 (78.5)    82.2           120
+   Tap delay, pack               80.2     80.2 (82.2)    86.1           120
+   Tap delay, ctrl               73.1     73.1 (75.1)    79.0           120
    ============================= ======== ============== ============== ======
 
 The taps stay far inside 120 ps at either sigma. The skew over all sinks
-exceeds 80 ps at its 99.7% quantile with the derate taken as one sigma,
-90.9 ps, and stays within it at three sigma, 78.6 ps. Below the taps, the
-regional gates and the buffer trees add 54.8 ps to the 99.7% skew, against
-46.2 ps nominal, so the four gates with a tree each take it from 36.1 ps at
-the taps alone to 90.9 ps. Varied one part at a time, the trunk gives 30.4%
-of the skew's variance, the four gates 5.7% and the buffer trees 63.9%.
-Taking every path as independent, as a model without shared stages would,
-raises the 99.7% skew from 90.9 to 97.1 ps. The analysis is an estimate
+stays within 80 ps at its 99.7% quantile with the derate taken as one sigma,
+74.9 ps, and at three sigma, 62.5 ps. Below the taps, the regional gates and
+the buffer trees add 37.5 ps to the 99.7% skew, against 29.1 ps nominal, so
+the four gates with a tree each take it from 37.4 ps at the taps alone to
+74.9 ps. Varied one part at a time, the trunk gives 38.7% of the skew's
+variance, the four gates 3.9% and the buffer trees 57.4%. Taking every path
+as independent, as a model without shared stages would, raises the 99.7%
+skew from 74.9 to 81.8 ps. The analysis is an estimate
 beside the clock report and not a sign-off check.
 
 4 Port budgets
@@ -218,7 +218,7 @@ Table 6 gives the supply connection that the sign-off run assumes.
    Static drop budget, block         1.5% per rail (10.5 mV at the typical corner's 0.70 V),
                                      from the feed points
    Static drop budget, top           1.5% per rail, from the bumps to the feed points
-   Static drop measured              1.49% VDD (10.4 mV worst), 1.41% VSS (9.9 mV), run R15,
+   Static drop measured              1.497% VDD (10.5 mV worst), 1.499% VSS (10.5 mV), run R16,
                                      at the typical corner
    ================================= ==========================================================
 
@@ -344,7 +344,7 @@ pins. Every other port is read or driven on one clock only (Table 5).
 
 Table 10 gives the power of the routed block at TT over the testbench's
 sustained workload, with the client at line rate and grants in 72% of core
-cycles, from sign-off run R15. The SRAM figures rest on the macro's
+cycles, from sign-off run R16. The SRAM figures rest on the macro's
 typical-only model with a fixed 1.5 mW each, so they are estimates.
 
 .. table:: Table 10. Power at TT, sustained workload
@@ -352,7 +352,7 @@ typical-only model with a fixed 1.5 mW each, so they are estimates.
    ================================================ =============================================================
    Item                                             Power (mW)
    ================================================ =============================================================
-   Block total                                      86.9 (73.4 from the instances' views, 13.5 from the limits)
+   Block total                                      88.0 (74.5 from the instances' views, 13.5 from the limits)
    Nine SRAMs together                              52.7 (39.2 from the view, 13.5 from the limits)
    ``u_block_buffer.g_lane[0].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.g_lane[1].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
@@ -363,7 +363,7 @@ typical-only model with a fixed 1.5 mW each, so they are estimates.
    ``u_block_buffer.g_lane[6].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.g_lane[7].u_sram.u_macro``      5.85 (4.35 from the view, 1.5 from the limits)
    ``u_block_buffer.u_sram_tags.u_macro``           5.85 (4.35 from the view, 1.5 from the limits)
-   Four copies                                      347.6 (4 x 86.9)
+   Four copies                                      352.2 (4 x 88.0)
    ================================================ =============================================================
 
 10 Spare cells
@@ -515,15 +515,15 @@ arcs are compared with the flat arrivals. The figures must agree within 1% of
 the clock's period or 5 ps, whichever is larger. Table 14 gives the largest
 differences on the released block.
 
-.. table:: Table 14. Largest differences of the models from the flat block, run R15, ps
+.. table:: Table 14. Largest differences of the models from the flat block, run R16, ps
 
    ====== ============ ========== ========== ========== ================ =========
    Corner Input setup  Input hold Output max Output min Clock insertion  Tolerance
                                                         min / max
    ====== ============ ========== ========== ========== ================ =========
-   SS     +3.8         -4.0       -1.7       +3.5       +3.8 / +4.1      9.1, 12.8
-   TT     +2.9         -2.9       -1.6       +2.6       +3.0 / +3.0      9.1, 12.8
-   FF     +2.2         -2.2       -1.4       +2.2       +2.3 / +2.3      9.1, 12.8
+   SS     +4.8         -5.0       -1.9       +3.6       +4.8 / +5.2      9.1, 12.8
+   TT     +3.3         -3.5       -1.7       +2.7       +3.4 / +3.6      9.1, 12.8
+   FF     +2.4         -2.5       -1.6       +2.3       +2.4 / +2.7      9.1, 12.8
    ====== ============ ========== ========== ========== ================ =========
 
 A difference is the model's slack less the flat block's, or the model's
@@ -599,8 +599,31 @@ block out again. The top sees these changes.
   The block is laid out again from the mended RTL, and the pin placer
   chose each pin's position along its edge afresh from the new placement,
   so pin positions and the order of bus bits along an edge differ from
-  releases 1.1 and 1.2 (Tables 2 and 3 now give run R15's; ``clk_core``
-  stays at the centre of the north edge). A partner that abuts must take
-  its pin order from Table 3 again. The cells, routes, LEF and timing
-  models change with the layout; the views of release 1.3 are in
-  ``views/``, and Tables 4, 4a, 10 and 14 give run R15's figures.
+  releases 1.1 and 1.2 (``clk_core`` stays at the centre of the north
+  edge). The cells, routes, LEF and timing models change with the layout;
+  the views of release 1.3 are those of commit 982af27.
+
+
+16 Release 1.4
+==============
+
+Release 1.4 mends one design bug of release 1.3 in the RTL and lays the
+block out again. The top sees these changes.
+
+- After a pause in the grants, a run of grants no longer finds staging short
+  because of empty pipeline stages that an empty buffer left before the
+  pause, so the payload no longer carries a word of local fault blocks
+  inside a packet while the buffer holds client words. A grant run right
+  after a pause of fewer than about 13 cycles can still find staging short
+  (specification, section 6.2).
+- Ports, the register map, the throughput, the A1 latency, pin sides, pin
+  layers and the outline are those of release 1.1. The pin placer chose
+  each pin's position along its edge afresh from the new placement, so pin
+  positions and the order of bus bits along an edge differ from release 1.3
+  (Tables 2 and 3 give run R16's; ``clk_core`` stays at the centre of the
+  north edge). A partner that abuts must take its pin order from Table 3
+  again.
+- The cells, routes, LEF and timing models change with the layout; the
+  views of release 1.4 are in ``views/``, and Tables 4, 4a, 10, 11 and 14
+  give run R16's figures. The block's workload power rises from 86.9 to
+  88.0 mW.
