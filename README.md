@@ -8,14 +8,14 @@ The block is **signed off at release 1.4**. Release 1.4 mends one design bug of 
 
 Release 1.3 (run R15, `runs/r15_release_1_3.rst`) is `rtl/` at commit 1722701 with the views of commit 982af27. Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 3). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the later layouts no longer need them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
-The table gives every target against the release 1.4 block of run R16 (sign-off on 6378464) and the RTL figures of runs on the RTL of d6617f6 in this checkout (the CI command has not yet run on the final commit).
+The table gives every target against the release 1.4 block of run R16 (sign-off on 6378464) and the RTL figures of the CI run of 81e6c2c, whose RTL is that of R16.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R16, bench `workload` | met |
 | Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs (17 of 17 items); 27 of 30 and 18 of 20 (survivors 19, 23, 30, 90 and 105; `grant_runs` catches 30 and 90); 99.2% lines, 98.9% branches | R16 | met |
-| Bench runs at 25 seeds | all pass | 96 of 96 at the default seed and seeds 1 to 7 (the other 17 seeds not run on this RTL) | checkout runs on d6617f6's RTL, `make bench_seeds` | met |
-| Directed runs of the six mends of releases 1.3 and 1.4, `ADJ_PER_WORD` 1 to 4 | all pass | 24 of 24 | checkout runs on d6617f6's RTL, `make bench_directed` | met |
+| Bench runs at 25 seeds | all pass | 300 of 300 | CI run of 81e6c2c, `make bench_seeds` | met |
+| Directed runs of the six mends of releases 1.3 and 1.4, `ADJ_PER_WORD` 1 to 4 | all pass | 24 of 24 | CI run of 81e6c2c, `make bench_directed` | met |
 | Gate-level runs; equivalence of netlist and RTL | all pass; proved | 24 of 24; 6 of 6 | R16 | met |
 | Setup, func, SS / TT / FF | at least 0 | +6.1 / +138.1 / +191.2 ps | R16 | met |
 | Hold, func, SS / TT / FF | at least 0 | +27.2 / +15.7 / +10.0 ps | R16 | met |
@@ -35,8 +35,8 @@ The table gives every target against the release 1.4 block of run R16 (sign-off 
 | DRC, LVS, routing | clean | 0 violations; LVS and routing pass | R16 | met |
 | Views against the flat block | within tolerance | 0 misses at SS, TT and FF | R16 block, views check | met |
 | Spare cells | clusters over datapath and control | 12 clusters, 120 cells | R16 | met |
-| Model, script, latency probe and views tests | all pass | 65 passed | checkout runs on d6617f6's RTL | met |
-| Flow through scan stitching, `signoff --early` | pass | not run on this RTL | checkout runs on d6617f6's RTL | met |
+| Model, script, latency probe and views tests | all pass | 65 passed | CI run of 81e6c2c | met |
+| Flow through scan stitching, `signoff --early` | pass | 4 checks passed (sdc 22 of 22 items among them) | CI run of 81e6c2c | met |
 | Power, workload at TT | none | 88.0 mW, of which the nine SRAMs 39.2 mW from their view plus 1.5 mW each from the limits | R16 | figure |
 
 Against release 1.3's block (R15), setup at SS is 7.7 ps lower, hold at FF 4.2 ps higher, the `clk_core` skew 16.4 ps lower, the synthesised netlist 5,510 cells larger and the workload power 1.1 mW higher (R16 record, section 8). Run R16's record is `runs/r16_release_1_4.rst`, and `runs/runs.rst` lists every run.
@@ -112,7 +112,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, K
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs the sign-off checks lock, design, bench, coverage and mutants on the RTL in `rtl/`, the flow through scan stitching with the floorplan and scan checks and `signoff --early`, the scan report, the four-state simulation, every bench run at 25 seeds, the directed runs at `ADJ_PER_WORD` 1 to 4, and the model, script and A1 latency tests (30 minutes on 9b2d007 in a clean clone, with `env -i`, the system `PATH` and an empty `HOME`) |
+| `bash .ci/run` | the test command: `make ci`, which runs the sign-off checks lock, design, bench, coverage and mutants on the RTL in `rtl/`, the flow through scan stitching with the floorplan and scan checks and `signoff --early`, the scan report, the four-state simulation, every bench run at 25 seeds, the directed runs at `ADJ_PER_WORD` 1 to 4, and the model, script and A1 latency tests (31 minutes on 81e6c2c in a clean clone, with `env -i`, the system `PATH` and an empty `HOME`) |
 | `make place` | synthesis to detailed placement |
 | `make cts`, `make route_global`, `make route_detail` | the tree, its setup and hold repairs, and routing |
 | `make closure` | routing and the ECO rounds on the routed block (Vt, clock, func, shift, Vt; once for each routed database and set of ECO files), then the GDS and the views |
