@@ -249,11 +249,14 @@ on VSS rose by 0.09 points and is now the thinner of the two rails.
 9 What was not run or checked
 =============================
 
-- ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 6378464,
-  which holds the views, was started at 02:30; at 02:53, during its tree
+- A second ``make signoff SIGNOFF_FLAGS=--release``, as one command from
+  an empty build on a clean clone of 6378464, which holds the views, ran
+  from 02:30 to 04:52 and exited 0: SIGNOFF PASS, 29 passed, rebuilt 11 of
+  11, record 16 of 16, the same figures, and every own check passed. Its
+  final DEF equals the first run's byte for byte. At 02:53, during its tree
   repair, the clone was moved to 12542c2, which adds only the record's
-  ``runs/signoff.csv``. Its outcome is given in the README if it ended
-  before the documents landed, and not otherwise.
+  ``runs/signoff.csv``, so no single commit stood from its start to its
+  end.
 - The DRC deck ran on 46 of the die's 228 windows, the command's draw;
   other windows were not checked.
 - The clock ECO round's own reports were not kept (section 2).

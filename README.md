@@ -4,7 +4,7 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, run R16 (release 1.4)](runs/r16_placed.png)
 
-The block is **signed off at release 1.4**. Release 1.4 mends one design bug of release 1.3 in the RTL: a stall held the empty stages that an empty buffer had left in the pipeline, so that a run of grants after a pause could find staging short and put a word of local fault blocks inside a packet while the buffer held client words. Now the adaptation gate opens on every second cycle of a stall to move words up over empty stages, while the stages ahead of them hold (release notes, section 1; specification, section 6.2). The directed run `grant_runs` fails on release 1.3 and passes on release 1.4 at every `ADJ_PER_WORD` (`make bench_directed`). The block was laid out again from the mended RTL in run R16: `make signoff` from an empty build on a clean clone of 6c486dd (the RTL of d6617f6), stopped once `make closure` had ended, the views committed at 6378464, and on that commit the sign-off command with `--release` gave **SIGNOFF PASS** (29 checks passed, record 16 of 16) with both modes at SS, TT and FF against the locked limits, and every project check passed (`runs/r16_release_1_4.rst`). A second `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the views commit 6378464 (moved to 12542c2, which adds only the record, before its flow reached the sign-off) was started at 02:30 UTC; its outcome is not recorded here yet.
+The block is **signed off at release 1.4**. Release 1.4 mends one design bug of release 1.3 in the RTL: a stall held the empty stages that an empty buffer had left in the pipeline, so that a run of grants after a pause could find staging short and put a word of local fault blocks inside a packet while the buffer held client words. Now the adaptation gate opens on every second cycle of a stall to move words up over empty stages, while the stages ahead of them hold (release notes, section 1; specification, section 6.2). The directed run `grant_runs` fails on release 1.3 and passes on release 1.4 at every `ADJ_PER_WORD` (`make bench_directed`). The block was laid out again from the mended RTL in run R16: `make signoff` from an empty build on a clean clone of 6c486dd (the RTL of d6617f6), stopped once `make closure` had ended, the views committed at 6378464, and on that commit the sign-off command with `--release` gave **SIGNOFF PASS** (29 checks passed, record 16 of 16) with both modes at SS, TT and FF against the locked limits, and every project check passed (`runs/r16_release_1_4.rst`). A second `make signoff SIGNOFF_FLAGS=--release`, as one command from a clean clone of the views commit 6378464 (moved during its tree repair to 12542c2, which adds only the record's `runs/signoff.csv`), rebuilt the block from an empty build to the same final DEF, byte for byte, and exited 0 after 2 h 22 min: SIGNOFF PASS (29 passed, rebuilt 11 of 11, record 16 of 16) and every own check passed.
 
 Release 1.3 (run R15, `runs/r15_release_1_3.rst`) is `rtl/` at commit 1722701 with the views of commit 982af27. Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 3). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the later layouts no longer need them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
@@ -49,8 +49,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 
 `signoff/pending` holds no row. Open:
 
-- **`make signoff` as one command from a clean checkout of the release 1.4 commit**: started at 02:30 UTC on 6378464, moved to 12542c2; not recorded here yet.
-- **`make signoff` from a clean checkout of release 1.2** (commit c745c29): never run to its end.
+- **`make signoff` from a clean checkout of release 1.2** (commit c745c29): never run to its end. Release 1.4's ran to its end and passed (above); its clone was moved from 6378464 to 12542c2 during the run, so no single commit was checked out from start to end.
 - Mutants 19 and 105 of the sign-off's draw, both in the stall's new logic, survive every bench and directed run (R16 record, section 7).
 - The known weaknesses below.
 
