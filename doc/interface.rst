@@ -124,9 +124,11 @@ section 7.1).
 
 ``STATUS`` bit 0 is 1 while the core reads the client. After a client reset,
 an alignment loss or a change of ``ENABLE`` or ``FORCE_LF``, it rises only
-once the core has made a local fault word, which needs room in staging. While
-grants are withheld it stays 0 unless a local fault word was decided before
-the grants stopped, so a sequence that starts grants must not wait for it.
+once the core has made a local fault word with no client word read after
+it, which needs room in staging. While grants are withheld it stays 0 unless
+the last word decided before the grants stopped was a local fault word and no
+client word has been read since, so a sequence that starts grants must not
+wait for it.
 
 3 Requests that meet
 ====================
@@ -159,8 +161,9 @@ resource.
    grant that finds staging short             a word is sent; a local fault word is placed in staging first and
                                               ``CNT_UNDERRUN`` counts it
    client word during a client reset or       discarded, not counted; with grants withheld the handshake ends
-   before the handshake ends                  only after they return, unless a local fault word was decided
-                                              before they stopped
+   before the handshake ends                  only after they return, unless the last word decided before they
+                                              stopped was a local fault word and no client word has been read
+                                              since
    client word on a full buffer               dropped, counted in ``CNT_DROPPED``
    AHB transfer during a register block reset not accepted; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0
    ========================================== =====================================================================

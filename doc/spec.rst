@@ -323,7 +323,9 @@ The two sides run a reset handshake:
   active and ``rx_align`` is 1. It starts to read only when, in addition, the
   echo is 0, the synchronized write pointer and drop count are zero,
   ``rd_active`` has been 0 for the last 12 cycles with ``clk_rx`` seen running
-  (the rest), and the last word decided at A1 was a local fault filler word.
+  (the rest), the last word decided at A1 was a local fault filler word, and
+  R0 and R1 hold no word. A word leaves R1 only when A1 decides it (section
+  6.2), so no word has been read from the buffer since that local fault word.
   While ``rd_active`` is 0, the read pointer is held at zero and the fill level
   reads 0.
 
@@ -354,10 +356,12 @@ a stale pointer with a cleared one. The read pointer, the handshake
 flip-flops and the synchronizers are clocked by the ungated branch, so the
 stop and the cleared pointer are seen while the adaptation gate is closed by a
 stall. The rise of ``rd_active`` waits for the gate, because it needs a local
-fault word decided at A1 (section 6.1). While grants are withheld and staging
-is full, ``rd_active`` therefore stays 0 unless a local fault word was decided
-before the grants stopped, and it rises within a few cycles once grants
-return. Client words that arrive meanwhile are discarded and not
+fault word decided at A1 with no word read after it (section 6.1). While
+grants are withheld and staging is full, ``rd_active`` therefore stays 0
+unless the last word decided before the grants stopped was a local fault word
+and R0 and R1 hold no word, and it rises within a few cycles once grants
+return, after A1 has taken any words in R0 and R1 and decided a local fault
+word. Client words that arrive meanwhile are discarded and not
 counted, as in every handshake.
 
 5.4 Client clock monitor
@@ -394,13 +398,16 @@ open, A2 does not hold (section 6.2) and ``rd_active`` is 0.
 A local fault filler word is decided at A1 only when R0 and R1 hold no word
 and ``rd_active`` is 0 (section 6.2), so every word already read from the old
 client is taken before it, and its cycle clears the packet state. Every word
-decided while ``rd_active`` is 1 is not a local fault filler. Since
-``rd_active`` rises only when the last word decided at A1 was a local fault
-filler (section 5.3), every completed handshake leaves at least one local
-fault word in the payload between the last block taken from the old client
-and the first block of the new one, and the new client's first word is read
-with the packet state clear. This holds whether or not a stall closes the
-gate during the handshake. With the gate open from the fall on, the local
+decided while ``rd_active`` is 1 is not a local fault filler, and a word
+leaves R1 only when A1 decides it. Since ``rd_active`` rises only when the
+last word decided at A1 was a local fault filler and R0 and R1 hold no word
+(section 5.3), no word has been read between that local fault word and the
+rise. Every completed handshake therefore leaves at least one local fault
+word in the payload between the last block taken from the old client and the
+first block of the new one, and the new client's first word is read with the
+packet state clear. This holds whether or not a stall closes the gate during
+the handshake, also when the stall's moves (section 6.2) read words into R0
+and R1 while A2 holds a local fault word and the client stops again. With the gate open from the fall on, the local
 fault word is decided within five cycles, at least seven before ``rd_active``
 can rise (section 5.3).
 
