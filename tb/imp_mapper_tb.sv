@@ -442,6 +442,23 @@ module imp_mapper_tb #(
   int  lf_since_tagged = 0;
   int  client_changes  = 0;
 
+  // Last client change decoded: the tagged blocks on either side, the local
+  // fault blocks between them and the packet state at the new client's block
+  int unsigned change_from   = 0;
+  int unsigned change_to     = 0;
+  int unsigned change_client = 0;
+  int  change_lf      = 0;
+  bit  change_in_pkt  = 1'b0;
+
+  // Blocks of one client decoded from its block watch_from on
+  bit  watching       = 1'b0;
+  int unsigned watch_client = 0;
+  int unsigned watch_from   = 0;
+  int unsigned watch_last   = 0;
+  int  watch_blocks   = 0;
+  bit  watch_after_lf = 1'b0;
+  bit  follows_lf     = 1'b0;     // block being checked comes right after a local fault block
+
   // First gap of a new client, from its marked words to its first packet
   bit  gap_watch     = 1'b0;
   bit  gap_started   = 1'b0;
@@ -532,15 +549,28 @@ module imp_mapper_tb #(
     // Tagged block: every client handshake leaves a local fault word
     // between the old client's blocks and the new one's
     if (b != IDLE_BLK) begin
-      if (matched_nonidle > 0 && cand_client[slot] != last_client)
+      if (matched_nonidle > 0 && cand_client[slot] != last_client) begin
         client_changes++;
-      if (matched_nonidle > 0 && cand_client[slot] != last_client && lf_since_tagged < 8)
-        fail($sformatf("%s: no local fault word between client block %0d and client block %0d of the next client (%0d local fault blocks between them)",
-                       phase_name, last_tagged, idx, lf_since_tagged));
+        change_from   = last_tagged;
+        change_to     = idx;
+        change_client = cand_client[slot];
+        change_lf     = lf_since_tagged;
+        change_in_pkt = out_in_pkt;
+        if (lf_since_tagged < 8)
+          fail($sformatf("%s: no local fault word between client block %0d and client block %0d of the next client (%0d local fault blocks between them)",
+                         phase_name, last_tagged, idx, lf_since_tagged));
+      end
       if (gap_watch && cand_client[slot] == gap_client)
         gap_block(idx, b);
       last_client     = cand_client[slot];
       lf_since_tagged = 0;
+    end
+
+    if (watching && idx >= watch_from && cand_client[slot] == watch_client) begin
+      if (watch_blocks == 0)
+        watch_after_lf = follows_lf;
+      watch_blocks++;
+      watch_last = idx;
     end
 
     if (is_start(b))
@@ -632,6 +662,7 @@ module imp_mapper_tb #(
     int unsigned tag, idx, idles;
     bit out_in_pkt_before;
     blocks_out++;
+    follows_lf = lf_run;
     if (b != LF_BLK)
       lf_run = 1'b0;
 
@@ -1737,8 +1768,34 @@ module imp_mapper_tb #(
                $realtime, phase_name, rise);
   endtask
 
+  // New client opening with a marked gap of `words` words, its idles
+  // counted from the local fault word to its first packet
+  function automatic void open_gap(input int words);
+    in_pkt      = 1'b0;
+    data_left   = 0;
+    idles_left  = 0;
+    gap_marks   = words;
+    gap_client  = client_now + 1;
+    gap_watch   = 1'b1;
+    gap_started = 1'b0;
+    gap_done    = 1'b0;
+    gap_idles   = 0;
+  endfunction
+
+  task automatic wait_gap(input string name);
+    int n;
+    n = 0;
+    while (!gap_done && n < 3000) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (!gap_done)
+      fail($sformatf("%s: the new client's first packet never reached the output", name));
+    gap_watch = 1'b0;
+  endtask
+
   task automatic client_reset_case(input string name, input int stall, input int cause = CUT_RESET);
-    int n, width;
+    int width;
     longint up_cycle;
     phase(name);
     core_cycles(1500);
@@ -1773,15 +1830,7 @@ module imp_mapper_tb #(
       CUT_FORCE_LF: reg_write(A_CONTROL, 32'h3);
     endcase
     discard_words = stall == STALL_HELD;
-    in_pkt      = 1'b0;
-    data_left   = 0;
-    idles_left  = 0;
-    gap_marks   = stall == STALL_HELD ? GAP_WORDS + OUTAGE_CYCLES : GAP_WORDS;
-    gap_client  = client_now + 1;
-    gap_watch   = 1'b1;
-    gap_started = 1'b0;
-    gap_done    = 1'b0;
-    gap_idles   = 0;
+    open_gap(stall == STALL_HELD ? GAP_WORDS + OUTAGE_CYCLES : GAP_WORDS);
     width = cause == CUT_ALIGN ? 1 + int'($urandom % 3) : 16;
     repeat (width) @(negedge clk_rx);
     case (cause)
@@ -1818,14 +1867,7 @@ module imp_mapper_tb #(
         default:      held_outage(up_cycle, "FORCE_LF cleared");
       endcase
 
-    n = 0;
-    while (!gap_done && n < 3000) begin
-      @(negedge clk_core);
-      n++;
-    end
-    if (!gap_done)
-      fail($sformatf("%s: the new client's first packet never reached the output", name));
-    gap_watch = 1'b0;
+    wait_gap(name);
     wait_progress(200, 3000, name);
   endtask
 
@@ -2927,6 +2969,180 @@ module imp_mapper_tb #(
     finish_run(0, 1'b0);
   endtask
 
+  // Two stops in one pause of grants. The first, ENABLE cleared and set or
+  // a core reset, leaves A2 to T1 held by the stall with a local fault word,
+  // so that rd_active rises with no grant and the stall's moves read the
+  // client's first two words into R0 and R1 while A1 decides nothing. The
+  // second, an alignment loss or a client reset, comes before the grants
+  // return. The client is kept silent from the first stop until STATUS shows
+  // rd_active and then opens a packet, so that the two words read are known
+  // and end inside it.
+  localparam int FIRST_ENABLE     = 0;
+  localparam int FIRST_CORE_RESET = 1;
+  localparam int STALL_READ_WORDS = 2;
+  localparam int OPEN_PKT_BYTES   = 1518;
+
+  // From the end of a core reset to the first STATUS read, past the cycles
+  // in which the register block still sees the core in reset
+  localparam int CORE_BACK_CYCLES = 30;
+
+  task automatic stop_in_stall_case(input int first, input int cause, input int first_delay,
+                                    input int stop_delay, input int return_delay);
+    logic [31:0] s;
+    int unsigned base, reads_end;
+    longint stop_at;
+    int n;
+    bit rose, opened;
+    string stop, name, after, place;
+
+    stop = cause == CUT_ALIGN ? "a one-cycle rx_align loss" : "a client reset";
+    if (first == FIRST_ENABLE)
+      name = $sformatf("ENABLE cleared, grants withheld 60 cycles later, ENABLE set %0d cycles after that, %s %0d cycles after the client's return, grants back %0d cycles later",
+                       first_delay, stop, stop_delay, return_delay);
+    else
+      name = $sformatf("Core reset %0d cycles into a pause of grants, %s %0d cycles after the client's return, grants back %0d cycles later",
+                       first_delay, stop, stop_delay, return_delay);
+    phase(name);
+    core_cycles(1000);
+    allow_loss(8000.0);
+
+    // First stop with grants withheld, the client silent from its end
+    if (first == FIRST_ENABLE) begin
+      set_floor();
+      reg_write(A_CONTROL, 32'h0);
+      core_cycles(60);
+      grant_mode = G_OFF;
+      core_cycles(first_delay);
+      rx_valid_pm = 0;
+      reg_write(A_CONTROL, 32'h1);
+    end else begin
+      grant_mode = G_OFF;
+      core_cycles(first_delay);
+      rx_valid_pm = 0;
+      @(negedge clk_core);
+      core_reset_req = 1'b1;
+      core_cycles(16);
+      core_reset_req = 1'b0;
+      core_cycles(CORE_BACK_CYCLES);
+    end
+
+    // rd_active inside the stall
+    s = '0;
+    n = 0;
+    while (!s[0] && n < 40) begin
+      reg_read(A_STATUS, s);
+      n++;
+    end
+    rose = s[0];
+    $display("%0.1f ns: %s: STATUS %h with grants withheld, %0d reads", $realtime, phase_name, s, n);
+
+    // Client back, opening a packet. Its words reach the buffer once the
+    // client side sees rd_active, within three clk_rx edges.
+    repeat (4) @(negedge clk_rx);
+    base         = cand_count;
+    reads_end    = base + 8 * STALL_READ_WORDS;
+    watch_client = client_now;
+    watch_from   = base;
+    watch_blocks = 0;
+    watching     = 1'b1;
+    in_pkt       = 1'b0;
+    data_left    = 0;
+    idles_left   = 0;
+    pkt_min      = OPEN_PKT_BYTES;
+    rx_valid_pm  = 1000;
+    wait (cand_count > base);
+    pkt_min      = 64;
+
+    // Second stop, its new client opening with a marked gap that lasts
+    // until the grants return
+    core_cycles(stop_delay);
+    case (cause)
+      CUT_ALIGN: begin
+        @(posedge clk_rx);
+        rx_align_drv = 1'b0;
+        open_gap(GAP_WORDS + OUTAGE_CYCLES);
+        @(posedge clk_rx);
+        rx_align_drv = 1'b1;
+      end
+      default: begin
+        @(negedge clk_rx);
+        rx_reset_req = 1'b1;
+        open_gap(GAP_WORDS + OUTAGE_CYCLES);
+        repeat (16) @(negedge clk_rx);
+        rx_reset_req = 1'b0;
+      end
+    endcase
+    stop_at = core_cycle;
+
+    // rd_active before the grants return, for information
+    core_cycles(return_delay / 2);
+    reg_read(A_STATUS, s);
+    $display("%0.1f ns: %s: STATUS %h with grants withheld after %s", $realtime, phase_name, s, stop);
+    while (core_cycle < stop_at + return_delay)
+      @(negedge clk_core);
+
+    // Grants back, the marked gap cut to its usual length
+    allow_loss(6000.0);
+    if (gap_marks > GAP_WORDS)
+      gap_marks = GAP_WORDS;
+    grant_credit = 0.0;
+    grant_mode   = G_RATE;
+    wait_gap(name);
+    wait_progress(200, 3000, name);
+    watching = 1'b0;
+
+    // The scenario: the client's first two words, ending inside a packet,
+    // decoded right after a local fault word and alone of that client
+    opened = is_start(cand_blk[base % RING]);
+    for (int unsigned i = base + 1; i < reads_end; i++)
+      if (is_term(cand_blk[i % RING]))
+        opened = 1'b0;
+    after = watch_after_lf ? "right after" : "not right after";
+    place = change_in_pkt ? "inside" : "outside";
+    $display("%0.1f ns: %s: client blocks %0d to %0d sent from the return, %0d blocks of them decoded up to block %0d, the first %s a local fault block; next client from block %0d, %0d local fault blocks after block %0d, %s a packet",
+             $realtime, phase_name, base, reads_end - 1, watch_blocks, watch_last, after,
+             change_to, change_lf, change_from, place);
+    if (!rose)
+      fail_phase($sformatf("%s: scenario not met: STATUS rd_active stays 0 with grants withheld after the first stop (STATUS %h)",
+                           phase_name, s));
+    else if (!opened)
+      fail_phase($sformatf("%s: scenario not met: client blocks %0d to %0d do not end inside a packet",
+                           phase_name, base, reads_end - 1));
+    else if (watch_blocks != 8 * STALL_READ_WORDS || watch_last != reads_end - 1)
+      fail_phase($sformatf("%s: scenario not met: %0d blocks of the client read in the stall decoded, up to client block %0d, expected its first %0d words, blocks %0d to %0d",
+                           phase_name, watch_blocks, watch_last, STALL_READ_WORDS, base, reads_end - 1));
+    else if (!watch_after_lf)
+      fail_phase($sformatf("%s: scenario not met: client block %0d, the first read in the stall, does not follow a local fault block",
+                           phase_name, base));
+
+    // The rule: a local fault word between the two clients, and the next
+    // client's first block outside a packet
+    if (change_client != gap_client)
+      fail_phase($sformatf("%s: no block of the client after %s decoded (last change from client block %0d to %0d)",
+                           phase_name, stop, change_from, change_to));
+    else if (change_lf < 8 || change_in_pkt)
+      fail_phase($sformatf("%s: %0d local fault blocks between client block %0d, the last before %s, and client block %0d, the first after it, decoded %s a packet",
+                           phase_name, change_lf, change_from, stop, change_to, place));
+  endtask
+
+  task automatic run_stop_in_stall();
+    start_up(1'b1);
+    grant_mode   = G_RATE;
+    grant_rate   = 0.722;
+    grant_credit = 0.0;
+    core_cycles(2000);
+
+    //                 first stop        second     first  stop  return
+    stop_in_stall_case(FIRST_ENABLE,     CUT_ALIGN,    20,  100,  300);
+    stop_in_stall_case(FIRST_ENABLE,     CUT_ALIGN,    80,  300,  100);
+    stop_in_stall_case(FIRST_CORE_RESET, CUT_ALIGN,    60,  100,  100);
+    stop_in_stall_case(FIRST_CORE_RESET, CUT_ALIGN,   200,  300,  300);
+    stop_in_stall_case(FIRST_ENABLE,     CUT_RESET,    50,  200,  200);
+    stop_in_stall_case(FIRST_CORE_RESET, CUT_RESET,   120,  150,  250);
+    core_cycles(1000);
+    finish_run(-1, 1'b0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2976,6 +3192,7 @@ module imp_mapper_tb #(
       "wrap_stop":  run_wrap_stop();
       "snap_reset": run_snap_reset();
       "grant_runs": run_grant_runs();
+      "stop_in_stall": run_stop_in_stall();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("client changes in the output: %0d, each checked for a local fault word", client_changes);

@@ -12,7 +12,7 @@ OUT=$1
 RTL_DIR=${2:-rtl}
 BENCH=${BENCH:-tb/imp_mapper_tb.sv}
 ADJS=${ADJS:-1 2 3 4}
-RUNS="xcode drain fill_max wrap_stop snap_reset grant_runs"
+RUNS="xcode drain fill_max wrap_stop snap_reset grant_runs stop_in_stall"
 mkdir -p "$OUT/logs"
 
 # Sources: the design's files, taken from RTL_DIR
