@@ -1224,6 +1224,16 @@ module imp_mapper_tb #(
   // Sequencing helpers
   // ==========================================================================
 
+  // STATUS until rd_active reads 1, up to 40 reads
+  task automatic poll_active(output logic [31:0] status, output int reads);
+    status = '0;
+    reads  = 0;
+    while (!status[0] && reads < 40) begin
+      reg_read(A_STATUS, status);
+      reads++;
+    end
+  endtask
+
   task automatic core_cycles(input int n);
     repeat (n) @(negedge clk_core);
   endtask
@@ -2801,12 +2811,7 @@ module imp_mapper_tb #(
     rx_reset_req = 1'b1;
     repeat (16) @(negedge clk_rx);
     rx_reset_req = 1'b0;
-    s = '0;
-    n = 0;
-    while (!s[0] && n < 40) begin
-      reg_read(A_STATUS, s);
-      n++;
-    end
+    poll_active(s, n);
     if (!s[0])
       fail_phase($sformatf("%s: STATUS rd_active stays 0 after the client reset", phase_name));
     repeat (4) @(negedge clk_rx);
@@ -3027,12 +3032,7 @@ module imp_mapper_tb #(
     end
 
     // rd_active inside the stall
-    s = '0;
-    n = 0;
-    while (!s[0] && n < 40) begin
-      reg_read(A_STATUS, s);
-      n++;
-    end
+    poll_active(s, n);
     rose = s[0];
     $display("%0.1f ns: %s: STATUS %h with grants withheld, %0d reads", $realtime, phase_name, s, n);
 
