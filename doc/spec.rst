@@ -850,8 +850,14 @@ The testbench is self-checking and sees only the ports. Its checks are:
 - A counter read cut by a core reset ends ERROR or OKAY with the copy, and a
   register block reset just after a configuration write loads nothing that
   was not written.
+- Two client stops in one pause of grants leave a local fault word between
+  the two clients and the next client's first block outside a packet. The
+  first stop (``ENABLE`` cleared and set, or a core reset) lets ``rd_active``
+  rise with grants withheld, and the stall's moves read two client words that
+  end inside a packet. The second, an ``rx_align`` loss or a client reset,
+  comes before the grants return.
 
-The last five checks are directed runs outside the sign-off's twelve, the
+The last six checks are directed runs outside the sign-off's twelve, the
 third of them two runs (``drain`` and ``grant_runs``). They
 run at every ``ADJ_PER_WORD`` from 1 to 4, built by ``tests/directed/run.sh``.
 

@@ -68,7 +68,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - The flow's two shift sessions read the shift SDC through the same six lines in `flow/repair_hold.tcl` and `flow/eco.tcl` (found by `duplicates`); folding them into `flow/shift_case.tcl` changes both files and so reruns the flow from the hold stages, and was left for the next change that reruns it.
 - The netlists, SPEF, DEF and GDS of the hand-off are built by `make views gds` and not committed; the GDS of release 1.4 is 91.3 MB (13.9 MB compressed), and the release notes give its SHA-256 from R16. The GDS of release 1.1 holds its write time, so its checksum in the release notes cannot be reproduced; the GDS writer writes no time since then.
 - The trunk's statistical skew (integration notes, section 3.3) at its 99.7% quantile with the 5% derate taken as one sigma is 74.9 ps on the release 1.4 block of R16 (62.5 ps at three sigma), within 80 ps, but exceeded 80 ps on earlier blocks: 90.9 ps on R15's, 91.4 on R10's, 82.9 on R07's, so it moves with each layout by more than its margin. In release 1.1 the nominal `clk_core` skew rose from 67.0 to 75.8 ps in the rebuild, since the latest sinks (`u_idle_adapt.decided_lanes` on the adapt branch) arrive 7.8 ps later than R07's latest pin. The cause is in the first global route (R10 record, section 4): the branch's level-2 net keeps to M5 and M6 and detours around a full M6 row (82.2 um against 43.4 um), where R07's route of it broke the clock layer range on M2 to M4, and a signal net now runs beside the gate's output on M5. Only the shift hold netlist differs ahead of that route, so the change comes from the router's congestion settling over the whole block. The kit has no statistical data to settle the sigma. The reference on combining an H-tree with a buffer tree carries no title in the copy that was read, so it is cited by its section heading.
-- With grants withheld, `rd_active` (`STATUS` bit 0) stays 0 after a client reset, an alignment loss or a change of `ENABLE` or `FORCE_LF` unless a local fault word was decided before the grants stopped, and client words meanwhile are discarded without a count (design review, ER-2). A bring-up sequence that waits for that bit before it grants can hang, as the integration notes say. The cases in which `rd_active` rises with no grant (the last decision before the grants stopped was a local fault word, after a core reset or an `ENABLE` cleared while grants flowed) are not in the bench.
+- With grants withheld, `rd_active` (`STATUS` bit 0) stays 0 after a client reset, an alignment loss or a change of `ENABLE` or `FORCE_LF` unless the last word decided before the grants stopped was a local fault word and no client word has been read since, and client words meanwhile are discarded without a count (design review, ER-2). A bring-up sequence that waits for that bit before it grants can hang, as the integration notes say. The cases in which `rd_active` rises with no grant (after a core reset or an `ENABLE` cleared while grants flowed) are judged only by the directed run `stop_in_stall`, not by the sign-off's bench runs.
 - The bench judges a client change only at `rst_rx_n`, `rx_align`, a stopped `clk_rx` and `CONTROL` writes through its register task; `STATUS` bits 0 and 1 are judged only in the phases with grants withheld, since elsewhere they race the handshake. The rise after grants return is bounded at 200 ns by one `STATUS` read.
 - The floorplan check judges a placed database before fill. On a routed one it counts the fill into the utilization and its chain trace stops at the shift hold buffers (tried on the final databases of release 1.1 and of the ECO of release 1.2: the same five failures on each), so `make check` runs it on the placed database.
 - The rule on grant runs after a stall (specification, section 6.2) holds once the stall has filled R1 to T1, which takes up to six of its edges, one every second cycle. A pause of fewer than about 13 cycles that follows a gap in which the buffer ran empty can leave empty stages, and a run of grants right after it can find staging short while the buffer holds the few words that arrived during the pause. No bench run judges such short pauses.
@@ -76,9 +76,10 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - The stage holds of the stall put a hold multiplexer on about 2,400 flops of A2 to T1 and on the A1 state: the synthesised netlist has 64,642 cells against 59,132 for release 1.3 (run R16). At global route 72 endpoints of `u_idle_adapt.decided_lanes` and 9 of `decided_insert`, which end in the A2 hold multiplexer, missed setup by up to 32.2 ps before the first Vt round closed them; that round swapped 3,080 cells, against 1,470 in R15.
 - The placer put `u_packer.grant_q` 63 um west and 87 um south of the `odu_grant` pin on the R16 block, and its clock on the ungated branch arrives about 63 ps after the packer registers that it feeds; the first Vt round closed the paths. A try that held the register beside its pin through the timing-driven placement gave no better setup at global route (-49.9 against -53.9 ps) and was dropped (R16 record, section 1).
 - With `FILL_LOW` and `FILL_HIGH` at most 50, the deletion capacity bounds the rate offset that the block tracks: a rate offset that needs more deletions than the gaps offer (specification, section 7.3), such as jumbo packets with the shortest gaps at grants 1% slower than the client, or 1,518-byte packets with gaps of two or three idle blocks at 2% slower, overflows the buffer and drops client words, which `CNT_DROPPED` counts.
-- The reference model has no pipeline, no `active_echo` and no handshake, so the five mends of release 1.3 in those parts, and the stall's moves of release 1.4, are judged by the bench and its directed runs alone.
+- The reference model has no pipeline, no `active_echo` and no handshake, so the five mends of release 1.3 in those parts, the stall's moves of release 1.4 and the condition of release 1.5 on R0 and R1 for the rise of `rd_active` are judged by the bench and its directed runs alone. The model has no R0 and R1; its rise waits for a local fault word made after each fall, which meets the same rule.
 - The restart of the 12-cycle rest of the reset handshake while `clk_rx` is stopped is not checked by any bench run; a mutant that drops the restart survives the project's own trials.
 - The mend of the configuration handshake shows at the ports only as local fault words during a register-block reset; the directed run `snap_reset` judges it there.
+- The directed run `stop_in_stall` runs one seed with six fixed sets of delays (specification, section 10). Its client is silent from the first stop until `STATUS` shows `rd_active` at 1, not at line rate, so that the two words that the stall reads are known and end inside a packet; the design discards words sent in that time in any case. Whether R0 and R1 hold words and whether the stall is set is inferred from the payload and from the grants withheld, not observed. The bench's check that idles are adjusted in the new client's first gap does not fire on release 1.4 in this run, since words dropped at the full buffer raise its count of client idles; the local fault count and the packet state check catch the failure there. Eight local fault blocks between the clients are counted as blocks, not checked as one aligned word.
 - The bench takes `ADJ_PER_WORD` as a parameter only when built with the define `IMP_TB_ADJ_PER_WORD`, as `tests/directed/run.sh` builds it; the sign-off's bench runs build it at the design's default.
 - `duplicates` on the changes of release 1.4 finds one shape shared by `run_grant_runs` and `run_drain` in the bench; on those of release 1.3 it finds the AHB address-phase shape twice in the bench, the verdict shape of `tests/directed/run.sh` and `tests/seeds/run.sh`, and a repeated test shape in `tests/test_model.py`; they were left as they are.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
