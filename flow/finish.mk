@@ -238,7 +238,11 @@ OWN_CHECKS ?= clock_reports_final trunk_mc check scan_report scan_sim xprop_sim 
 # Routing, then the ECOs on the routed block, each from the parasitics
 # extracted after the one before: Vt swaps for setup, the clock tree's slow
 # nets split, hold and slew in func mode, hold at the scan inputs in shift
-# mode, and Vt swaps again for what the hold cells took. Then the GDS and the hand-off views of the final database.
+# mode, and Vt swaps again for what the hold cells took. A second func round
+# and Vt round follow, since the wires routed for the first round's hold
+# cells can leave a path short of its hold estimate (R17: one SRAM address
+# pin 16 ps under it, at -6.3 ps at FF). Then the GDS and the hand-off views
+# of the final database.
 # The rounds run once for each routed database and set of ECO files: each
 # starts again from the router's database, and a second make finds them done.
 ECO_FILES = flow/eco.mk flow/eco.tcl flow/eco_vt.tcl flow/eco_clock_split.tcl flow/net_names.tcl \
@@ -253,6 +257,8 @@ $(CLOSED): $(ROUTED_ODB) $(call content,$(ECO_FILES) $(SDC_FUNC) $(SDC_SHIFT))
 	$(MAKE) --no-print-directory eco ECO_MODE=clock
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco ECO_MODE=shift
+	$(MAKE) --no-print-directory eco_vt
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco_vt
 	touch $@
 
