@@ -97,19 +97,27 @@ dict for {region gate} $gates {
   move_to [sta::sta_to_db_inst $gate] $gate_x $gate_y
   puts [format "Gate %-6s %5d sinks, placed at %.1f %.1f" $region [llength $sinks] $gate_x $gate_y]
 
-  # A buffer that placement repair put on the enable net is bypassed at ENA,
-  # so that only wire is left between the enable chain and the gate
+  # A buffer that placement repair put anywhere on the enable chain is
+  # bypassed, so that only the flop, the inverter that its QN needs and wire
+  # are left before ENA. A buffer that still drives other loads stays for them.
   set enable_pin [[sta::sta_to_db_inst $gate] findITerm ENA]
-  while {1} {
-    set buffer [[[$enable_pin getNet] getFirstOutput] getInst]
-    if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
-    set buffered [$enable_pin getNet]
-    $enable_pin disconnect
-    $enable_pin connect [[$buffer findITerm A] getNet]
-    puts "  ENA taken off [$buffer getName]"
-    if {[llength [$buffered getITerms]] == 1} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffered
+  set sink $enable_pin
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer [[[$sink getNet] getFirstOutput] getInst]
+    set master [[$buffer getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set buffered [$sink getNet]
+      $sink disconnect
+      $sink connect [[$buffer findITerm A] getNet]
+      puts "  enable chain taken off [$buffer getName]"
+      if {[llength [$buffered getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered
+      }
+    } elseif {[regexp {^INV} $master]} {
+      set sink [$buffer findITerm A]
+    } else {
+      break
     }
   }
 
@@ -128,6 +136,34 @@ dict for {region gate} $gates {
   }
   if {![[$driver getMaster] isSequential]} {
     error "no enable flop within four cells of $gate_name/ENA"
+  }
+
+  # The chain's other loads are moved behind a buffer of their own, and the
+  # chain's nets are held from here on, so that no later repair can put a
+  # buffer between the enable flop and its gate. The flops' QN also feed
+  # logic and scan inputs elsewhere, and repairs had buffered those loads
+  # together with the inverter.
+  set pin [get_pins $gate_name/ENA]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set net     [get_nets -of_objects $pin]
+    set driver  [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set others  {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_full_name $load] ne [get_full_name $pin]} {
+        lappend others $load
+      }
+    }
+    if {[llength $others]} {
+      lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+      set name enable_fanout_${region}_$depth
+      insert_buffer -net [get_full_name $net] -load_pins $others -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+      puts "  [llength $others] other loads of [get_full_name $net] moved behind $name"
+    }
+    set_dont_touch $net
+    if {[[[sta::sta_to_db_inst $driver] getMaster] isSequential]} break
+    set pin [get_pins -of_objects $driver -filter "direction == input"]
   }
 }
 

@@ -58,7 +58,8 @@ read_sdc $::env(SDC_FUNC)
 # scan_en is a constant in both modes, so repair_design would leave its
 # thousands of loads unbuffered. The case is lifted for this repair, and the
 # clock gates, whose SE pins it reaches, lose dont_touch meanwhile. Their
-# enable nets are held, since only wire may lie between flop and gate.
+# enable chains stay held from the tree stage on (clock_trunk.tcl), since
+# only wire and the one inverter may lie between flop and gate.
 # The repair runs on placement parasitics, because on routed ones each new
 # buffer routes the whole net again.
 set gates {}
@@ -68,19 +69,12 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set enables [lmap gate $gates { [$gate findITerm ENA] getNet }]
-foreach net $enables {
-  $net setDoNotTouch 1
-}
 unset_case_analysis [get_ports scan_en]
 
 repair_design
 detailed_placement
 
 set_case_analysis 0 [get_ports scan_en]
-foreach net $enables {
-  $net setDoNotTouch 0
-}
 foreach gate $gates {
   $gate setDoNotTouch 1
 }
