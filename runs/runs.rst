@@ -61,6 +61,10 @@ run did not reach.
          6378464    release
                     sign-off,
                     SIGNOFF PASS
+   R17   c7805cb,   closure,       +5.6     0          +7.6     0          0        --           r17_release_1_5.rst
+         6e60e06,   record PASS,
+         fe6551d    release
+                    SIGNOFF FAIL
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it. R13's global route ran
@@ -72,3 +76,9 @@ R16 ran ``make closure`` on a clean clone of 6c486dd, whose RTL, constraints
 and flow scripts are those of d6617f6, and was signed off on 6378464, which
 holds the views it wrote; a second try on a branch that placed the grant
 register beside its pin was stopped at global route (record, section 1).
+R17 ran ``make closure`` on a clean clone of c7805cb and its added rounds on
+6e60e06, and was signed off on fe6551d, which holds the views it wrote. Its
+release run failed the record check, which it ran before the record run had
+written the csv, and the trunk report failed on the xcode gate's enable
+chain; its area was not read before its build was lost (record, sections 5
+and 6).
