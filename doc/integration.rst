@@ -67,12 +67,12 @@ TT and FF, and the latest arrival at SS, which the specification limits to
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
    Clock        Side   Layer Period     Mean arrival, SS (ps) Min to max arrival, TT (ps) Min to max arrival, FF (ps) Latest arrival, SS (ps)
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
-   ``clk_core`` north  M5    914.286    269.9                 176.7 to 249.8              143.9 to 208.5              323.8
-   ``clk_rx``   west   M4    1279.87    167.5                 109.4 to 166.5              90.2 to 140.2               209.8
-   ``clk_fab``  south  M5    2000       67.4                  44.4 to 56.7                35.9 to 46.1                75.6
+   ``clk_core`` north  M5    914.286    264.6                 154.5 to 250.8              126.6 to 207.7              321.8
+   ``clk_rx``   west   M4    1279.87    169.2                 100.5 to 175.1              83.8 to 151.7               214.7
+   ``clk_fab``  south  M5    2000       68.2                  41.7 to 57.9                33.8 to 48.3                78.1
    ============ ====== ===== ========== ===================== =========================== =========================== =======================
 
-The SS figures come from the clock report of the routed block of run R16
+The SS figures come from the clock report of the routed block of run R18
 (``make clock_reports_final``), which reads the extracted SS parasitics. The
 TT and FF figures come from the clock-tree-path arcs of the timing models of
 the same block (``imp_mapper_tt_late.lib``, ``imp_mapper_ff_late.lib``), min
@@ -99,7 +99,7 @@ path between them, since every crossing is inside the block (section 8).
 ---------------------------------
 
 The trunk and the buffer trees below it were also judged statistically, with
-``make trunk_mc`` on the routed block of run R16. Every cell and wire delay
+``make trunk_mc`` on the routed block of run R18. Every cell and wire delay
 on a ``clk_core`` sink's path, from the extracted SS timing, is drawn as a
 normal variable about its nominal value, and a stage that several sinks
 share is drawn once for all of them. This is the model of "Statistical Skew
@@ -120,24 +120,25 @@ reference that was read carries no title. Table 4a gives the figures from
    Figure                        Nominal  Mean, 5%       99.7%, 5%      Target
                                           (99.7%, 1.67%)
    ============================= ======== ============== ============== ======
-   Skew, all 7,054 sinks         57.0     60.7 (62.5)    74.9           80
-   Skew, trunk taps alone        27.9     29.1 (31.0)    37.4           80
-   Tap delay, adapt              73.0     73.0 (74.8)    78.4           120
-   Tap delay, xcode              76.7     76.6 (78.5)    82.2           120
-   Tap delay, pack               80.2     80.2 (82.2)    86.1           120
-   Tap delay, ctrl               73.1     73.1 (75.1)    79.0           120
+   Skew, all 7,054 sinks         67.8     72.0 (73.6)    86.0           80
+   Skew, trunk taps alone        26.1     26.1 (28.9)    34.6           80
+   Tap delay, adapt              70.2     70.2 (72.1)    75.7           120
+   Tap delay, xcode              76.2     76.2 (78.1)    82.0           120
+   Tap delay, pack               81.1     81.1 (83.1)    87.2           120
+   Tap delay, ctrl               84.8     84.8 (87.3)    92.1           120
    ============================= ======== ============== ============== ======
 
 The taps stay far inside 120 ps at either sigma. The skew over all sinks
-stays within 80 ps at its 99.7% quantile with the derate taken as one sigma,
-74.9 ps, and at three sigma, 62.5 ps. Below the taps, the regional gates and
-the buffer trees add 37.5 ps to the 99.7% skew, against 29.1 ps nominal, so
-the four gates with a tree each take it from 37.4 ps at the taps alone to
-74.9 ps. Varied one part at a time, the trunk gives 38.7% of the skew's
-variance, the four gates 3.9% and the buffer trees 57.4%. Taking every path
-as independent, as a model without shared stages would, raises the 99.7%
-skew from 74.9 to 81.8 ps. The analysis is an estimate
-beside the clock report and not a sign-off check.
+exceeds 80 ps at its 99.7% quantile with the derate taken as one sigma,
+86.0 ps, and stays within it at three sigma, 73.6 ps. Below the taps, the
+regional gates and the buffer trees add 51.4 ps to the 99.7% skew, against
+41.7 ps nominal, so the four gates with a tree each take it from 34.6 ps at
+the taps alone to 86.0 ps. Varied one part at a time, the trunk gives 31.6%
+of the skew's variance, the four gates 6.1% and the buffer trees 62.3%.
+Taking every path as independent, as a model without shared stages would,
+raises the 99.7% skew from 86.0 to 90.4 ps. The analysis is an estimate
+beside the clock report and not a sign-off check; the nominal skew of the
+clock report, 67.8 ps, is the figure held to 80 ps.
 
 4 Port budgets
 ==============
@@ -218,7 +219,7 @@ Table 6 gives the supply connection that the sign-off run assumes.
    Static drop budget, block         1.5% per rail (10.5 mV at the typical corner's 0.70 V),
                                      from the feed points
    Static drop budget, top           1.5% per rail, from the bumps to the feed points
-   Static drop measured              1.497% VDD (10.5 mV worst), 1.499% VSS (10.5 mV), run R16,
+   Static drop measured              1.49% VDD (10.5 mV worst), 1.46% VSS (10.2 mV), run R18,
                                      at the typical corner
    ================================= ==========================================================
 
@@ -515,15 +516,15 @@ arcs are compared with the flat arrivals. The figures must agree within 1% of
 the clock's period or 5 ps, whichever is larger. Table 14 gives the largest
 differences on the released block.
 
-.. table:: Table 14. Largest differences of the models from the flat block, run R16, ps
+.. table:: Table 14. Largest differences of the models from the flat block, run R18, ps
 
    ====== ============ ========== ========== ========== ================ =========
    Corner Input setup  Input hold Output max Output min Clock insertion  Tolerance
                                                         min / max
    ====== ============ ========== ========== ========== ================ =========
-   SS     +4.8         -5.0       -1.9       +3.6       +4.8 / +5.2      9.1, 12.8
-   TT     +3.3         -3.5       -1.7       +2.7       +3.4 / +3.6      9.1, 12.8
-   FF     +2.4         -2.5       -1.6       +2.3       +2.4 / +2.7      9.1, 12.8
+   SS     +4.6         -4.8       -1.5       +3.4       +4.6 / +4.9      9.1, 12.8
+   TT     +3.2         -3.3       -1.4       +2.5       +3.2 / +3.4      9.1, 12.8
+   FF     +2.3         -2.3       -1.2       +2.1       +2.3 / +2.4      9.1, 12.8
    ====== ============ ========== ========== ========== ================ =========
 
 A difference is the model's slack less the flat block's, or the model's
@@ -620,10 +621,33 @@ block out again. The top sees these changes.
   layers and the outline are those of release 1.1. The pin placer chose
   each pin's position along its edge afresh from the new placement, so pin
   positions and the order of bus bits along an edge differ from release 1.3
-  (Tables 2 and 3 give run R16's; ``clk_core`` stays at the centre of the
+  (``clk_core`` stays at the centre of the north edge), and a partner that
+  abuts takes its pin order again.
+- The cells, routes, LEF and timing models change with the layout; the
+  views of release 1.4 were in ``views/`` at commit 6378464. The block's
+  workload power rises from 86.9 to 88.0 mW.
+
+
+17 Release 1.5
+==============
+
+Release 1.5 mends one design bug of release 1.4 in the RTL and lays the
+block out again. The top sees these changes.
+
+- Two client stops in one pause of grants, the second after ``rd_active``
+  had risen with grants withheld and the stall had read client words, no
+  longer join the two clients in the payload: a local fault word always lies
+  between them, and the next client's first packet starts a new stream.
+  ``STATUS`` bit 0 stays 0 after the second stop until the grants return
+  (interface description, section 2).
+- Ports, the register map, the throughput, the A1 latency, pin sides, pin
+  layers and the outline are those of release 1.1. The pin placer chose
+  each pin's position along its edge afresh from the new placement, so pin
+  positions and the order of bus bits along an edge differ from release 1.4
+  (Tables 2 and 3 give run R18's; ``clk_core`` stays at the centre of the
   north edge). A partner that abuts must take its pin order from Table 3
   again.
 - The cells, routes, LEF and timing models change with the layout; the
-  views of release 1.4 are in ``views/``, and Tables 4, 4a, 10, 11 and 14
-  give run R16's figures. The block's workload power rises from 86.9 to
-  88.0 mW.
+  views of release 1.5 are in ``views/``, and Tables 2, 3, 4, 4a, 11 and
+  14 give run R18's figures. The block's workload power is 88.0 mW, as in release 1.4;
+  Table 10 still gives R16's breakdown, which R18's was not read against.

@@ -12,7 +12,7 @@ Run R16: layout of release 1.4
 Release 1.4 mends one design bug of release 1.3: a stall held the empty
 stages that an empty buffer had left among R0 to T2, and a run of grants
 after the pause could find staging short while the buffer held client words
-(release notes, section 1.1). The mend (commit d6617f6) lets the adaptation
+(release notes, section 2.1). The mend (commit d6617f6) lets the adaptation
 gate open on every second cycle of a stall to move words up over empty
 stages, with hold multiplexers on A2, A3, A4 and T1 (specification, section
 6.2). The block is laid out again from the mended RTL with the flow,

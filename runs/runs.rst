@@ -65,6 +65,11 @@ run did not reach.
          6e60e06,   record PASS,
          fe6551d    release
                     SIGNOFF FAIL
+   R18   c7805cb    closure from   +7.9     0          +10.0    0          0        --           r18_release_1_5.rst
+         (680a4ac), tree stage,
+         bb5a432,   record PASS,
+         480da9a    release
+                    running
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it. R13's global route ran
@@ -81,4 +86,6 @@ R17 ran ``make closure`` on a clean clone of c7805cb and its added rounds on
 release run failed the record check, which it ran before the record run had
 written the csv, and the trunk report failed on the xcode gate's enable
 chain; its area was not read before its build was lost (record, sections 5
-and 6).
+and 6). R18 ran ``make closure`` from the tree stage on with the flow of
+680a4ac and RTL of c7805cb, and was recorded on bb5a432; its area column
+was not read (record, section 5).
