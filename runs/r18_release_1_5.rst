@@ -177,12 +177,24 @@ LVS 7 of 7; routing 6 of 6; gate-level runs 24 of 24; equivalence 6 of 6.
 Power on the workload at TT 88.0 mW.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on 480da9a in
-the same clone, started at 14:55. A second, one-command ``make signoff
+the same clone, started at 14:55; its make found the closure up to date,
+ran the sign-off command with ``--release`` and then the project's own
+checks, and exited 0 after 2,390 s. The command ended::
+
+   PASS  slack        36 of 36 items passed, 485 s
+   PASS  ir           2 of 2 items passed, 1177 s
+   PASS  rebuilt      11 of 11 items passed, 4 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS imp_mapper: 29 passed; not applicable: lock, frozen, antenna,
+     levels, faults
+
+``lock`` reads not applicable because the clone has no lock beside it. Its
+figures equal the record run's, and every own check passed (section 6). A second, one-command ``make signoff
 SIGNOFF_FLAGS=--release`` started at 10:37 from an empty build in a clean
 clone of cb62b2c, whose flow is that of 680a4ac; it was moved to bb5a432
 at 14:20, while it routed its ECO rounds, and to 480da9a at 14:54, before
 its sign-off step, since those commits add only the views and the record.
-Both were running when this record was first written.
+The one-command run was still running when this record was written.
 
 6 The project's own checks
 ==========================
@@ -221,8 +233,10 @@ Run by hand in the clone on the final block, before the release run:
   680a4ac): 11 cycles with a grant in every cycle (478 words), 16 at the
   ODUflex grant rate (9,000 words, 12.70 on average); A1 PROBE PASS.
 
-The scan shift simulation, the four-state simulation and the views cases
-run in the release run (section 5).
+The release run ran these again with the same figures, and also: the scan
+shift simulation through all 16 chains (674 edges, 0 mismatches; its broken
+chain case caught), the four-state simulation (its unknown grant caught),
+and the views cases (every planted case caught).
 
 7 Mutants
 =========
@@ -265,8 +279,8 @@ was not traced.
 9 What was not run or checked
 =============================
 
-- The release runs were still running when this record was first written
-  (section 5).
+- The one-command release run was still running when this record was
+  written (section 5); its clone was moved between commits during the run.
 - The DRC deck ran on 46 of the die's 228 windows, the command's draw;
   other windows were not checked.
 - The clock nets' own layer lengths were not read.

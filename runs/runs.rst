@@ -69,7 +69,8 @@ run did not reach.
          (680a4ac), tree stage,
          bb5a432,   record PASS,
          480da9a    release
-                    running
+                    sign-off,
+                    SIGNOFF PASS
    ===== ========== ============== ======== ========== ======== ========== ======== ============ ===============================
 
 Area is that of cells and SRAMs, as the placer reports it. R13's global route ran

@@ -4,23 +4,23 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, run R18 (release 1.5)](runs/r18_placed.png)
 
-The block's release 1.5 has passed the sign-off's record run; its release runs were still running when this was written. Release 1.5 mends one design bug of release 1.4 in the RTL: a stall's moves read client words into R0 and R1 while A2 held a local fault word, so a second client stop in the same pause of grants let `rd_active` rise with no local fault word between the two clients and joined them in the payload. Now `rd_active` rises only when, in addition, R0 and R1 hold no word (release notes, section 1; specification, section 5.3). The directed run `stop_in_stall` fails on release 1.4 and passes on release 1.5 at every `ADJ_PER_WORD` (`make bench_directed`). Run R17 laid the mended RTL out first and its trunk report failed, with three buffers before the xcode gate's enable (`runs/r17_release_1_5.rst`); the tree stage now holds the regional gates' enable chains (commit 680a4ac). Run R18 laid the block out again: `make closure` on a clone moved to 680a4ac, the views committed at bb5a432, and on that commit `signoff run signoff/imp_mapper.toml --record` gave **SIGNOFF PASS** (28 passed) with both modes at SS, TT and FF against the locked limits, its figures committed at 480da9a. Every own check run so far on the R18 block passed (clock and trunk reports, trunk Monte Carlo, floorplan, scan report, views check). Still running: `make signoff SIGNOFF_FLAGS=--release` on 480da9a in the same clone, and the same command as one run from an empty build in a clean clone of cb62b2c, moved to bb5a432 and 480da9a before its sign-off step (`runs/r18_release_1_5.rst`, section 5). Until the release run ends with SIGNOFF PASS, the block signed off is release 1.4.
+The block is **signed off at release 1.5**. Release 1.5 mends one design bug of release 1.4 in the RTL: a stall's moves read client words into R0 and R1 while A2 held a local fault word, so a second client stop in the same pause of grants let `rd_active` rise with no local fault word between the two clients and joined them in the payload. Now `rd_active` rises only when, in addition, R0 and R1 hold no word (release notes, section 1; specification, section 5.3). The directed run `stop_in_stall` fails on release 1.4 and passes on release 1.5 at every `ADJ_PER_WORD` (`make bench_directed`). Run R17 laid the mended RTL out first and its trunk report failed, with three buffers before the xcode gate's enable (`runs/r17_release_1_5.rst`); the tree stage now holds the regional gates' enable chains (commit 680a4ac). Run R18 laid the block out again: `make closure` on a clone moved to 680a4ac, the views committed at bb5a432, `signoff run signoff/imp_mapper.toml --record` on that commit (SIGNOFF PASS, 28 passed, figures committed at 480da9a), and on 480da9a `make signoff SIGNOFF_FLAGS=--release` in the same clone found the closure done and gave **SIGNOFF PASS** (29 passed, rebuilt 11 of 11, record 16 of 16) with both modes at SS, TT and FF against the locked limits; every project check passed and the make exited 0 (`runs/r18_release_1_5.rst`). A second `make signoff SIGNOFF_FLAGS=--release`, as one command from an empty build in a clean clone of cb62b2c (moved to bb5a432 and to 480da9a before its sign-off step, since they add only the views and the record), was still running when this was written.
 
 Release 1.4 (run R16, `runs/r16_release_1_4.rst`) is `rtl/` at commit d6617f6 with the views of commit 6378464; it mended the empty stages that a stall held (release notes, section 2). Release 1.3 (run R15, `runs/r15_release_1_3.rst`) is `rtl/` at commit 1722701 with the views of commit 982af27. Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 4). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the later layouts no longer need them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
-The table gives every target against the release 1.5 block of run R18 (views committed at bb5a432, record run on bb5a432, figures at 480da9a) and the RTL figures of the CI run of 680a4ac, whose RTL is that of R18.
+The table gives every target against the release 1.5 block of run R18 (views committed at bb5a432, release run on 480da9a) and the RTL figures of the CI run of 680a4ac, whose RTL is that of R18.
 
 | Target | Value | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R18 record run, bench `workload` | met |
-| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17 items; 27 of 30 and 17 of 20 (survivors 19, 23, 30, 90, 105 and 108); coverage 3 of 3 items | R18 record run | met |
+| Throughput `blocks_per_cycle` | at least 5.71 | 5.7145 | R18 release run, bench `workload` | met |
+| Bench runs; mutants; coverage | all pass; 26 of 30 and 14 of 20; 90% | 17 of 17 items; 27 of 30 and 17 of 20 (survivors 19, 23, 30, 90, 105 and 108); coverage 3 of 3 items | R18 release run | met |
 | Bench runs at 25 seeds | all pass | 300 of 300 | CI run of 680a4ac, `make bench_seeds` | met |
 | Directed runs of the seven mends of releases 1.3 to 1.5, `ADJ_PER_WORD` 1 to 4 | all pass | 28 of 28 | CI run of 680a4ac, `make bench_directed` | met |
-| Gate-level runs; equivalence of netlist and RTL | all pass; proved | 24 of 24; 6 of 6 | R18 record run | met |
-| Setup, func, SS / TT / FF | at least 0 | +7.9 / +125.6 / +167.1 ps | R18 record run | met |
-| Hold, func, SS / TT / FF | at least 0 | +27.1 / +15.7 / +10.0 ps | R18 record run | met |
-| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +27.1 / +15.7 / +10.0 ps | R18 record run | met |
-| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner (electrical 13 of 13) | R18 record run | met |
+| Gate-level runs; equivalence of netlist and RTL | all pass; proved | 24 of 24; 6 of 6 | R18 release run | met |
+| Setup, func, SS / TT / FF | at least 0 | +7.9 / +125.6 / +167.1 ps | R18 release run | met |
+| Hold, func, SS / TT / FF | at least 0 | +27.1 / +15.7 / +10.0 ps | R18 release run | met |
+| Setup and hold, shift, SS / TT / FF | at least 0 | setup over 4.8 ns; hold +27.1 / +15.7 / +10.0 ps | R18 release run | met |
+| Slew, capacitance, fanout | within limits | no pin over, both modes, every corner (electrical 13 of 13) | R18 release run | met |
 | `clk_core` insertion and skew at SS | at most 350 ps and 80 ps | 321.8 ps and 67.8 ps (derated skew 110.2 ps) | R18 block, own clock report | met |
 | `clk_rx` insertion and skew at SS | at most 350 ps and 80 ps | 214.7 ps and 48.7 ps (derated skew 76.9 ps) | R18 block, own clock report | met |
 | Regional gates | four single gates, tap at most 120 ps | four, taps 76.5 to 91.9 ps | R18 block, trunk report | met |
@@ -28,16 +28,16 @@ The table gives every target against the release 1.5 block of run R18 (views com
 | Gated `clk_core` flops | at least 90% | 94.9% (6,687 of 7,045) | R18 block, trunk report | met |
 | SLVT share | at most 25% of instances | 6.0% with fill and decap (9,320 of 155,322), 6.4% without (4,184 of 65,396) | R18 block | met |
 | Port registers | within 5% of the period of the mean arrival | within 23.6 ps (`clk_core`), 29.0 ps (`clk_rx`) | R18 block, own clock report | met |
-| Scan chains | 16 within 5%, `clk_rx` on own chains | 16, 551 to 578 (4.90%), 3 `clk_rx` chains, 8,906 of 8,906 flops; shift simulation not yet run on R18 | R18 block, scan report | met by the scan report; shift simulation open |
+| Scan chains | 16 within 5%, `clk_rx` on own chains | 16, 551 to 578 (4.90%), 3 `clk_rx` chains, 8,906 of 8,906 flops; shift simulation through all 16 | R18 block, scan report | met |
 | A1 latency | at most 11 cycles with grants | 11 (16 at the ODUflex grant rate) | probe on the RTL of c7805cb, in a clone of 680a4ac | met |
 | Die area | at most 22,478 um2 | 22,478 um2 (188.352 x 119.340 um) | R18, goal | met |
-| Static IR drop | at most 1.5% per rail, the block's share | 1.49% VDD (10.5 mV), 1.46% VSS (10.2 mV), fed at assumed M8 crossings | R18 record run | met |
-| DRC, LVS, routing | clean | DRC 3 of 3 items (46 of 228 windows); LVS 7 of 7; routing 6 of 6 | R18 record run | met |
+| Static IR drop | at most 1.5% per rail, the block's share | 1.49% VDD (10.5 mV), 1.46% VSS (10.2 mV), fed at assumed M8 crossings | R18 release run | met |
+| DRC, LVS, routing | clean | DRC 3 of 3 items (46 of 228 windows); LVS 7 of 7; routing 6 of 6 | R18 release run | met |
 | Views against the flat block | within tolerance | 0 misses at SS, TT and FF | R18 block, views check | met |
 | Spare cells | clusters over datapath and control | 12 clusters, 120 cells | R18 | met |
 | Model, script, latency probe and views tests | all pass | 65 passed | CI run of 680a4ac | met |
 | Flow through scan stitching, `signoff --early` | pass | 4 checks passed (sdc 22 of 22 items among them) | CI run of 680a4ac | met |
-| Power, workload at TT | none | 88.0 mW (88.022) | R18 record run | figure |
+| Power, workload at TT | none | 88.0 mW (88.022) | R18 release run | figure |
 
 Against release 1.4's block (R16), setup at SS is 1.8 ps higher, hold at FF the same, the `clk_core` skew 10.8 ps higher, the synthesised netlist 122 cells larger and the workload power the same (88.022 against 88.045 mW) (R18 record, section 8). Run R18's record is `runs/r18_release_1_5.rst`, and `runs/runs.rst` lists every run.
 
@@ -50,7 +50,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 `signoff/pending` holds no row. Open:
 
 - **`make signoff` from a clean checkout of release 1.2** (commit c745c29): never run to its end.
-- **Release 1.5's release runs**: running when this was written (above).
+- **The one-command release run of release 1.5** (above) was still running when this was written, and its clone was moved between commits during the run, so no single commit stood from its start to its end.
 - Mutants 19 and 105 of the sign-off's draw, both in the stall's logic of release 1.4, survive every bench and directed run, `stop_in_stall` among them (R18 record, section 7).
 - The CI run of 680a4ac took 55 minutes (3,316 s, exit 0) with a layout run beside it, against an aim of 20 minutes; earlier CI runs took 31 to 42 minutes. Its pytest part alone took 13.7 minutes.
 - The known weaknesses below.
@@ -86,7 +86,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 - `duplicates` on the changes of release 1.4 finds one shape shared by `run_grant_runs` and `run_drain` in the bench; on those of release 1.3 it finds the AHB address-phase shape twice in the bench, the verdict shape of `tests/directed/run.sh` and `tests/seeds/run.sh`, and a repeated test shape in `tests/test_model.py`; they were left as they are.
 - The read-data select of `u_block_buffer.rd_blocks` fans out to 1,120 pins along the three SRAM channels; a buffer tree serves it within the slew limit, and a register duplicated per channel (an RTL change) would shorten it.
 
-- Three sign-off figures of the release 1.5 block have little margin: func setup at SS is +7.9 ps (`u_packer.grant_q` to `p1_data` before the Vt rounds), the static IR drop is 1.49% on VDD and 1.46% on VSS against 1.5%, and func hold at FF is +10.0 ps (R18 record run). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at a top than alone; the top's flat timing of this block has not been run.
+- Three sign-off figures of the release 1.5 block have little margin: func setup at SS is +7.9 ps (`u_packer.grant_q` to `p1_data` before the Vt rounds), the static IR drop is 1.49% on VDD and 1.46% on VSS against 1.5%, and func hold at FF is +10.0 ps (R18 release run). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at a top than alone; the top's flat timing of this block has not been run.
 
 ## Layout of the repository
 
