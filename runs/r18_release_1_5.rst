@@ -194,7 +194,10 @@ SIGNOFF_FLAGS=--release`` started at 10:37 from an empty build in a clean
 clone of cb62b2c, whose flow is that of 680a4ac; it was moved to bb5a432
 at 14:20, while it routed its ECO rounds, and to 480da9a at 14:54, before
 its sign-off step, since those commits add only the views and the record.
-The one-command run was still running when this record was written.
+The one-command run exited 0 after 19,683 s (the other runs beside it
+slowed it): SIGNOFF PASS, 29 passed, rebuilt 11 of 11, record 16 of 16, and
+every own check passed. Its final DEF equals the first clone's byte for
+byte.
 
 6 The project's own checks
 ==========================
@@ -279,8 +282,8 @@ was not traced.
 9 What was not run or checked
 =============================
 
-- The one-command release run was still running when this record was
-  written (section 5); its clone was moved between commits during the run.
+- The one-command release run's clone was moved between commits during
+  the run, so no single commit stood from its start to its end (section 5).
 - The DRC deck ran on 46 of the die's 228 windows, the command's draw;
   other windows were not checked.
 - The clock nets' own layer lengths were not read.

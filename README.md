@@ -4,7 +4,7 @@ The IMP mapper carries one 400GbE client into an ODUflex payload by idle mapping
 
 ![Placement after the clock tree, cells by unit, SRAMs outlined, trunk, taps and regional gates marked, run R18 (release 1.5)](runs/r18_placed.png)
 
-The block is **signed off at release 1.5**. Release 1.5 mends one design bug of release 1.4 in the RTL: a stall's moves read client words into R0 and R1 while A2 held a local fault word, so a second client stop in the same pause of grants let `rd_active` rise with no local fault word between the two clients and joined them in the payload. Now `rd_active` rises only when, in addition, R0 and R1 hold no word (release notes, section 1; specification, section 5.3). The directed run `stop_in_stall` fails on release 1.4 and passes on release 1.5 at every `ADJ_PER_WORD` (`make bench_directed`). Run R17 laid the mended RTL out first and its trunk report failed, with three buffers before the xcode gate's enable (`runs/r17_release_1_5.rst`); the tree stage now holds the regional gates' enable chains (commit 680a4ac). Run R18 laid the block out again: `make closure` on a clone moved to 680a4ac, the views committed at bb5a432, `signoff run signoff/imp_mapper.toml --record` on that commit (SIGNOFF PASS, 28 passed, figures committed at 480da9a), and on 480da9a `make signoff SIGNOFF_FLAGS=--release` in the same clone found the closure done and gave **SIGNOFF PASS** (29 passed, rebuilt 11 of 11, record 16 of 16) with both modes at SS, TT and FF against the locked limits; every project check passed and the make exited 0 (`runs/r18_release_1_5.rst`). A second `make signoff SIGNOFF_FLAGS=--release`, as one command from an empty build in a clean clone of cb62b2c (moved to bb5a432 and to 480da9a before its sign-off step, since they add only the views and the record), was still running when this was written.
+The block is **signed off at release 1.5**. Release 1.5 mends one design bug of release 1.4 in the RTL: a stall's moves read client words into R0 and R1 while A2 held a local fault word, so a second client stop in the same pause of grants let `rd_active` rise with no local fault word between the two clients and joined them in the payload. Now `rd_active` rises only when, in addition, R0 and R1 hold no word (release notes, section 1; specification, section 5.3). The directed run `stop_in_stall` fails on release 1.4 and passes on release 1.5 at every `ADJ_PER_WORD` (`make bench_directed`). Run R17 laid the mended RTL out first and its trunk report failed, with three buffers before the xcode gate's enable (`runs/r17_release_1_5.rst`); the tree stage now holds the regional gates' enable chains (commit 680a4ac). Run R18 laid the block out again: `make closure` on a clone moved to 680a4ac, the views committed at bb5a432, `signoff run signoff/imp_mapper.toml --record` on that commit (SIGNOFF PASS, 28 passed, figures committed at 480da9a), and on 480da9a `make signoff SIGNOFF_FLAGS=--release` in the same clone found the closure done and gave **SIGNOFF PASS** (29 passed, rebuilt 11 of 11, record 16 of 16) with both modes at SS, TT and FF against the locked limits; every project check passed and the make exited 0 (`runs/r18_release_1_5.rst`). A second `make signoff SIGNOFF_FLAGS=--release`, as one command from an empty build in a clean clone of cb62b2c (moved to bb5a432 and to 480da9a before its sign-off step, since they add only the views and the record), rebuilt the block to the same final DEF, byte for byte, and exited 0 after 5 h 28 min beside other runs: SIGNOFF PASS (29 passed, rebuilt 11 of 11, record 16 of 16) and every own check passed.
 
 Release 1.4 (run R16, `runs/r16_release_1_4.rst`) is `rtl/` at commit d6617f6 with the views of commit 6378464; it mended the empty stages that a stall held (release notes, section 2). Release 1.3 (run R15, `runs/r15_release_1_3.rst`) is `rtl/` at commit 1722701 with the views of commit 982af27. Release 1.2 was a metal-only ECO on the routed block of release 1.1 (release notes, section 4). Its files (`eco/`, `signoff/imp_mapper_eco1.toml`, `views/eco1/`) stay in the tree outside the build and CI, since the later layouts no longer need them; they run at commit c745c29, where `make signoff` builds release 1.1 and applies the ECO. Run R13 signed it off (`runs/r13_eco1.rst`).
 
@@ -50,7 +50,7 @@ The project's clock report (`scripts/clock_report.py`) reads every clock pin of 
 `signoff/pending` holds no row. Open:
 
 - **`make signoff` from a clean checkout of release 1.2** (commit c745c29): never run to its end.
-- **The one-command release run of release 1.5** (above) was still running when this was written, and its clone was moved between commits during the run, so no single commit stood from its start to its end.
+- **The one-command release run of release 1.5** (above) passed, but its clone was moved between commits during the run, so no single commit stood from its start to its end.
 - Mutants 19 and 105 of the sign-off's draw, both in the stall's logic of release 1.4, survive every bench and directed run, `stop_in_stall` among them (R18 record, section 7).
 - The CI run of 680a4ac took 55 minutes (3,316 s, exit 0) with a layout run beside it, against an aim of 20 minutes; earlier CI runs took 31 to 42 minutes. Its pytest part alone took 13.7 minutes.
 - The known weaknesses below.
